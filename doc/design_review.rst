@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below has its
+failing case, and the plan was fixed before the RTL was written. Rows DR1 to
+DR12 come from that review. Rows DR13 to DR17 were found later by reading the
+plan and the requirements again, and by working the dual-prime arithmetic
+through. The bench runs named in the last column are those of the top-level
+testbench (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - A registered ``dec_ready`` repeats records. With ``dec_ready`` held
+       high, the record taken at one edge is still on ``dec_data`` at the next
+       and is taken again, so every later record pairs with the wrong
+       macroblock.
+     - high
+     - ``dec_ready`` enables the output register directly. The input readies
+       are flops behind two-entry skid buffers.
+     - bench runs workload (ready always high) and backpressure (random
+       ready), record count and order against the model
+   * - DR2
+     - Toggle handshakes with separate resets. After two configuration writes
+       the APB toggle is back at 0, so a core reset alone leaves the core on
+       reset values while APB reads back the written ones.
+     - high
+     - Four-phase level handshakes. The APB side sends after each write and
+       when the core leaves reset, and the core starts no macroblock without a
+       configuration.
+     - bench run resets: core reset after one and after two writes, APB reset
+       mid-macroblock, both at minimum length
+   * - DR3
+     - Hold into the SRAMs fails at the slow corner: about 1.0 ns needed
+       against 0.4 ns of flop clock to output, on some 450 nets, if hold is
+       repaired at the fast corner alone.
+     - high
+     - SRAM clock pins on a branch about 0.7 ns earlier than the flop leaves.
+       Hold repaired and signed off at both corners in every mode.
+     - sign-off slack, hold at both corners in func, shift and capture
+   * - DR4
+     - Full clock leaves leave no room for the late changes: a leaf of 8 that
+       takes one more flop breaks the kit's fanout limit.
+     - high
+     - Leaves of at most 6 sinks in the cost, tracker, decision and APB
+       regions.
+     - own check of free leaf sinks per region on the routed database
+   * - DR5
+     - Predictors never reset at a slice start, so the first macroblock of a
+       row is priced against the last vector of the row before.
+     - medium
+     - The hint carries slice-start and picture-start bits. A slice start
+       clears the predictors before the first cost.
+     - bench run slices (case slices)
+   * - DR6
+     - A configuration can land mid-macroblock, so one macroblock is searched
+       with two ranges.
+     - medium
+     - The core applies a configuration only at a picture start, or at once
+       while it holds none since its reset (see DR15).
+     - bench run config (case config)
+   * - DR7
+     - A low ``dec_ready`` across two macroblock ends: the second decision has
+       nowhere to go.
+     - medium
+     - Two-entry record buffer. The sequencer starts a macroblock only when a
+       slot is free for its record.
+     - bench run backpressure, ``dec_ready`` low for several macroblock times
+   * - DR8
+     - Dual-prime needs both current fields, but the cache holds one.
+     - low
+     - The bottom field's sweeps run first into nine partial sums, then the
+       top field is loaded and its sweeps complete them.
+     - bench run dualprime, and the workload's cycle count
+   * - DR9
+     - One address per pin channel cannot serve a fill of one field and a
+       read of the other in one cycle, nor the two dual-prime reads.
+     - low
+     - Every macro has its own address and controls.
+     - bench runs overlap and workload (fills overlapping the search)
+   * - DR10
+     - The current store had no read registers, so its read data crossed
+       about 1 mm with about 0.2 ns to spare.
+     - low
+     - Read registers at the current store's channel edge.
+     - sign-off slack at the slow corner on the current-store read paths
+   * - DR11
+     - The first outline gave 46.7% over the whole core and 49.0% over the
+       rows, and the plan did not say which counts.
+     - low
+     - Cells plus macros over the core less the keep-out. First outline
+       1,995 x 1,425 um.
+     - own floorplan check in CI
+   * - DR12
+     - Choosing LANES to come nearest 31,000 instances reads as adding logic
+       to reach a size.
+     - low
+     - None. Every value from 4 to 6 is accepted and each extra lane serves
+       throughput.
+     - first-synthesis cell count in the run records
+   * - DR13
+     - The plan said that with a zero center all nine dual-prime
+       differentials are valid for vertical offsets from -3 to 2. With top
+       field first and base offset -3, the bottom field's opposite vector is
+       -9 half-lines for ``dmy = -1``, whose interpolation needs window line
+       -1.
+     - low
+     - The specification gives the rule and the figure that follows from it:
+       -2 to 2 field lines, and up to 10 pels across, in both field orders.
+     - model self-check of the figure; bench run dualprime
+   * - DR14
+     - Nothing stopped the unit choosing a vector that points outside the
+       reference picture. At column 0 with a zero center, offsets -16 to -1
+       use pels left of the picture, which MPEG-2 forbids.
+     - high
+     - PICTURE register (width and height in macroblocks), a macroblock
+       position counted from the picture start, and every candidate and
+       dual-prime region checked against the picture.
+     - bench run edges (case edges)
+   * - DR15
+     - The "or while idle" rule applied a configuration in the middle of a
+       picture, because the core is idle for about 600 cycles after each
+       macroblock at 4 lanes.
+     - medium
+     - The core applies a configuration while idle only when it holds none
+       since its reset. Every later one waits for a picture start.
+     - bench run config, writes during a picture with idle gaps
+   * - DR16
+     - Dual-prime scaling ignored ``top_field_first``. A bottom-field-first
+       program would be evaluated with the scale factors swapped, so the SADs
+       belong to predictions that the decoder never forms.
+     - medium
+     - The hint carries ``top_field_first`` and it selects the scale factors
+       and the validity rule. Both orders are tested.
+     - bench run dualprime (cases dualprime_tff and dualprime_bff)
+   * - DR17
+     - An APB reset during a configuration transfer clears the source data
+       inside the core's sampling window, so the core could commit a mix of
+       old, cleared and metastable bits. A core reset during a status report
+       does the same in the other direction.
+     - medium
+     - Each receiver captures into a staging register and commits only after
+       the synchronized request has stayed high for four further cycles, long
+       enough to see a reset of the sender.
+     - bench run cdc, resets in each cycle of both transfers

@@ -1,0 +1,397 @@
+Motion decision unit: plan
+==========================
+
+The motion decision unit takes one frame-picture macroblock at a time and
+decides how the encoder core predicts it. It searches each of the two
+current fields at integer pel against both reference fields around a center
+vector from the coarse search, builds frame costs from the field SADs, tries
+dual-prime in P pictures without B pictures, and sends one 128-bit decision
+record per macroblock. It is one flat block (level ``mdu``) in IHP SG13G2,
+clocked at 140 MHz, with eleven single-port SRAMs. Ports, formats, registers
+and the exact arithmetic are in the interface specification. This note
+covers the architecture, the clocking and the floorplan, and derives the
+main sizes and margins.
+
+Throughput
+----------
+
+SD 4:2:2 at 720 x 576 and 25 frames a second carries 40,500 macroblocks a
+second. At 140 MHz that leaves 3,457 cycles a macroblock for one program.
+
+A pass searches one current field (16 pels by 8 lines) against one reference
+field over 33 horizontal and 9 vertical offsets. Four passes cover every
+field pairing, 1,188 candidates or 9,504 row SADs. A SAD lane computes one
+16-pel row a cycle, so a candidate takes 8 cycles. ``LANES`` lanes take
+neighbouring horizontal offsets of one vertical offset, and a group of
+candidates is one 8-line sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - LANES = 4
+     - LANES = 5
+     - LANES = 6
+   * - groups per vertical offset
+     - 9
+     - 7
+     - 6
+   * - cycles per pass (9 x groups x 8)
+     - 648
+     - 504
+     - 432
+   * - four passes
+     - 2,592
+     - 2,016
+     - 1,728
+   * - overhead (cache loads, dual-prime, decision)
+     - 250
+     - 250
+     - 250
+   * - cycles per macroblock
+     - 2,842
+     - 2,266
+     - 1,978
+   * - hold-memory words (2 passes x 9 x groups x ceil(LANES/4))
+     - 162
+     - 252
+     - 216
+
+The overhead covers three 16-read loads of the current-field cache, six
+dual-prime sweeps of 9 lines, the pipeline drain and the decision. ``LANES``
+may be 4 to 6. Each value is accepted by the architects and each extra lane
+buys throughput margin, so the count is set after the first synthesis to come
+nearest the planned 31,000 placed instances without adding logic that does
+not serve the function. The measured count is in the run records.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - contents
+   * - loader
+     - ``mdu_loader``, ``mdu_skid``
+     - input registers with two-entry skid buffers for fill, current block and
+       hint, fill sequencing, window ping-pong and field arbitration
+   * - window store
+     - ``mdu_window``
+     - eight 64x64 SRAMs, read registers at the macro edge
+   * - current store
+     - ``mdu_current``
+     - two 64x64 SRAMs, read registers at the macro edge, the 8-line
+       current-field cache (8 x 128 flops)
+   * - alignment network
+     - ``mdu_align``
+     - 256-bit bank word to 15 + LANES aligned pels, broadcast register with
+       the 128-bit current row
+   * - SAD lanes
+     - ``mdu_lane``
+     - 16 absolute differences, a two-stage adder tree, the 8-line accumulator
+   * - field-to-frame combiner
+     - ``mdu_combine``
+     - writes top-field SADs to the 256x64 hold SRAM, reads them back and adds
+       them to bottom-field SADs
+   * - dual-prime refinement
+     - ``mdu_dual_prime``
+     - second pel shifter for the opposite field, line register, half-pel
+       interpolation and averaging, sums for the nine differentials
+   * - cost and trackers
+     - ``mdu_cost``, ``mdu_tracker``
+     - validity, motion-code bits, lambda times bits, best of the lanes,
+       running minimum
+   * - decision and predictors
+     - ``mdu_decide``
+     - mode choice, predictor update, macroblock position, two-entry record
+       buffer
+   * - search sequencer
+     - ``mdu_sequencer``
+     - pass, offset, group and line counters, macroblock start and end
+   * - configuration and status
+     - ``mdu_apb``, ``mdu_config``
+     - APB3 register file in the APB domain, four-phase handshakes both ways
+   * - wrappers
+     - ``mdu_sram_64x64``, ``mdu_sram_256x64``, ``mdu_clock_gate``,
+       ``mdu_sync``, ``mdu_reset_sync``
+     - the only modules that instantiate a kit macro or cell
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - holds
+     - address
+   * - window, field top and bottom, banks 0 to 3 (8)
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - a 48 x 16 pel window of each reference field, twice (ping-pong)
+     - {buffer, line[3:0], word >> 2}
+   * - current, buffers 0 and 1 (2)
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - one 16 x 16 macroblock each
+     - {line[3:0], half}
+   * - SAD hold (1)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - top-field SADs of passes 1 and 2, 16 bits each, 4 to a word
+     - group index
+
+A window line is six 8-pel words. Word ``w`` lives in bank ``w mod 4``, so
+banks 0 and 1 hold two words a line (32 words a buffer, the whole macro) and
+banks 2 and 3 one (16 words a buffer, half the macro). Any 32-pel span that
+starts on an 8-pel boundary is one read of the four banks of one field. A
+group needs 15 + LANES pels from any start column, at most 7 + 21 = 28 pels
+of such a span. Words past the window edge belong only to lanes whose valid
+bit is clear.
+
+Every macro has its own address and controls, because a fill of one field
+and a read of the other, or the two reads of dual-prime, fall in one cycle.
+The wrappers tie the BIST inputs inactive, the bit mask to all ones and
+A_DLY high.
+
+Search schedule
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - current field
+     - reference field
+     - SADs go to
+   * - 1
+     - top
+     - top
+     - top field tracker, hold memory
+   * - 2
+     - top
+     - bottom
+     - top field tracker, hold memory
+   * - 3
+     - bottom
+     - top
+     - bottom field tracker, combiner with pass 2
+   * - 4
+     - bottom
+     - bottom
+     - bottom field tracker, combiner with pass 1
+   * - dual-prime
+     - both
+     - both
+     - dual-prime sums, when enabled
+
+Within a pass the vertical offset runs from -4 to 4 and the groups from left
+to right. Frame offset ``2k`` is pass 4 at ``k`` plus pass 1 at ``k``, and
+frame offset ``2k + 1`` is pass 3 at ``k + 1`` plus pass 2 at ``k``. That gives
+33 x 17 frame candidates centered on an even frame displacement, since the
+hint's vertical center is in field lines.
+
+Dual-prime starts from the best even frame candidate, kept by the
+same-parity tracker. The bottom field's three sweeps run first from the cache
+as pass 4 leaves it, into nine partial sums. The cache is then loaded with
+the top field, and its sweeps complete the sums. The opposite-parity vector
+scales the whole base vector by 1/2 or 3/2 depending on the field order, so
+with a zero hint all nine differentials fit the window only for horizontal
+offsets up to 10 pels and vertical offsets from -2 to 2 field lines. The
+interface specification gives the rule.
+
+Cost, trackers and decision
+---------------------------
+
+The cost is the SAD plus lambda times the motion-code bits of the vector
+difference from the MPEG-2 predictor, rescaled between field and frame units.
+A candidate is invalid outside the ``f_code`` range or when it predicts from
+outside the reference picture, whose size is a register and whose
+macroblock position the unit counts from the picture start. Five trackers
+(top field, bottom field, frame, same parity, dual-prime) each fold the best
+of their lane costs into a running minimum in one cycle. The trackers'
+inputs are registered so that the compare has slack for one more level of
+logic.
+
+At the end of a macroblock the decision compares the frame, field and
+dual-prime costs, writes the record and updates the predictors. The sequencer
+starts the next macroblock only after that, which is the interlock on the
+predictor update, and only when the record buffer has a slot for its record.
+A low ``dec_ready`` therefore stops the search at a macroblock boundary and
+then, through the stores, ``win_ready``, ``cur_ready`` and ``hint_ready``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function
+     - shift and capture
+   * - ``clk``
+     - 140 MHz (7.1428 ns), core
+     - 25 MHz (40 ns)
+   * - ``pclk``
+     - 50 MHz (20 ns), APB, asynchronous to ``clk``
+     - 25 MHz (40 ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - timed
+   * - func
+     - 0
+     - 0
+     - both clocks at speed, port budgets
+   * - shift
+     - 1
+     - 1
+     - scan chains at 25 MHz
+   * - capture
+     - 0
+     - 1
+     - functional paths and reset bypass at 25 MHz
+
+Setup uncertainty is 3% of each period (0.2143 ns on ``clk``, 0.6 ns on
+``pclk``, 1.2 ns in the test modes), hold uncertainty 50 ps. Timing uses 5%
+OCV and is closed for setup and hold at the slow corner (1.08 V, 125 C) and
+the fast corner (1.32 V, -40 C). The block is flat, so its flat timing is its
+sign-off timing.
+
+The two domains cross only through the configuration handshake (APB to core)
+and the status handshake (core to APB). Both are four-phase request and
+acknowledge on levels through two-flop synchronizers, and the data buses are
+held stable by the sender while the request is high. Each receiver commits
+only after the request has stayed high for four further cycles, so a reset
+of the sender during a transfer drops the transfer. The resets and their
+minimum lengths are in the interface specification.
+
+Port budgets
+------------
+
+Every input goes straight into a flop and every output comes straight from
+one, except ``dec_ready``, which enables the output register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - side
+     - external delay
+     - left inside the block (7.1428 ns less 3% less the delay)
+   * - window fill
+     - west
+     - 3.9 ns in, 3.9 ns on ``win_ready``
+     - 3.03 ns
+   * - current macroblock
+     - west
+     - 2.5 ns in and on ``cur_ready``
+     - 4.43 ns
+   * - center hint
+     - north
+     - 3.2 ns in and on ``hint_ready``
+     - 3.73 ns
+   * - decision record
+     - east
+     - 2.9 ns out and on ``dec_ready``
+     - 4.03 ns
+   * - APB3
+     - south
+     - 9 ns each way on ``pclk``
+     - 10.4 ns
+
+The budgets count from the mean clock arrival at the port registers. A ready
+output carries its interface's budget because the partner sits as far away
+as the source. ``dec_ready`` fans out to the 129 enables of the output
+register, which is why the record register sits against the east pins.
+
+SRAM paths
+----------
+
+The SRAMs give read data 5.2 ns after their clock at the slow corner and need
+up to 1.05 ns of input hold there (0.41 ns at the fast corner), against about
+0.4 ns of flop clock to output. Their clock pins therefore hang on a branch
+about 0.7 ns earlier than the flop leaves. That covers the hold instead of
+some 900 delay cells in the pin channels, and on the read side leaves
+7.14 + 0.7 - 5.2 - 0.21 = 2.4 ns for the wire and setup of the read register
+within 150 um of the macro edge. Setup and hold are repaired and signed off
+at both corners in every mode.
+
+Floorplan
+---------
+
+Utilization counts standard cells plus macros over the core less the
+keep-out, since the keep-out has no rows. The macros take 598,072 um2 (ten
+64x64 at 50,489 um2 and one 256x64 at 93,182 um2). With the estimated
+600,000 um2 of cells, 46% needs 2.60 mm2 of rows, which gives the first
+outline of 1,995 x 1,425 um (1.40:1) with a 15 um core margin: a core of
+2.74 mm2 less a keep-out of 0.14 mm2. The final outline follows the cell area
+at RTL freeze by the same rule, and the floorplan script computes it.
+
+* Keep-out: the north-east corner, a fifth of the width by a quarter of the
+  height (x from 1,596 to 1,995 um, y from 1,069 to 1,425 um in the first
+  outline). It has no rows, cells or wires on Metal1 to Metal5, so the Metal5
+  straps stop at it and TopMetal1 crosses it. It reserves room for the chip's
+  process and temperature monitor beside the analog supply.
+* West macro column, x from 60 to 844 um: the 64x64 macros are 784 x 64 um
+  with every pin on one long edge, so the top and bottom field macros of a
+  bank face each other across a 56 um pin channel (the lower one mirrored,
+  the upper one upright). The channel holds their shared write data, an
+  address and controls for each, and their 128 read registers. The current
+  store's pair is built the same way. South to north: bank 0, bank 1, current
+  store, bank 2, bank 3, then the hold SRAM with its pins down into its own
+  channel. Pairs stand back to back with a blocked gap.
+* A 45 um strip west of the column carries the fill and current-block input
+  registers beside the west pins.
+* East of the column: the alignment network and current-field cache at the
+  column's middle, where bank data and the current row meet, then the lanes,
+  then the combiner and trackers, with the decision and output registers
+  against the east edge below the keep-out. The hint registers sit at the
+  north edge west of the keep-out and the APB block near the south pins.
+* Metal5 is the only signal layer over the macros and shares it with the
+  grid. TopMetal2 belongs to the top level.
+
+Power grid
+----------
+
+Metal1 follow-pins, Metal5 horizontal straps and TopMetal1 vertical straps,
+which are the block's supply pins. Over the SRAMs the Metal5 straps cross
+their Metal4 VDD!, VDDARRAY! and VSS! pins. The strap width and pitch are
+derived in the power grid script for 3% static drop on each rail, with the
+Metal5 straps taking at most a fifth of the layer's tracks.
+
+Clock tree
+----------
+
+One tree for ``clk`` from the south pin and one for ``pclk``. Leaves drive at
+most 8 sinks (the kit's fanout limit), and at most 6 in the cost, tracker,
+decision and APB regions, so that the flops of the late changes can join
+existing leaves. We aim at 150 ps of skew between flops and 2 ns of insertion
+delay at the slow corner, measured by our own script. Clock gates
+(sg13g2_slgcp_1 with ``scan_en`` on the test enable) gate each lane, the
+alignment network, the current-field cache, the hold-memory interface, the
+trackers and the APB configuration registers.
+
+Scan
+----
+
+Full mux-D scan with sg13g2_sdfrbpq cells, swapped after the floorplan and
+stitched by location after the first global placement: eight chains in
+``clk`` and one in ``pclk``. No chain crosses a domain, so no lockup latch is
+needed, and no chain ends on a synchronizer's first stage.
+
+Late changes
+------------
+
+Both changes are scripts on the routed database. The first adds a vector-bit
+count to each tracker (about 30 flops) and widens its compare. The second
+adds a sticky flop in the APB domain, set through the status report when a
+chosen vector lies on the window edge (``dx`` at -16 or 16, field ``dy`` at -4
+or 4, frame ``dy`` at -8 or 8) and cleared by an APB write. The base design
+keeps the chosen offsets in the record, leaves STATUS bit 19 free, keeps
+placement density under 55% around the trackers, the decision unit and the
+APB block, and leaves free sinks on the clock leaves there.
