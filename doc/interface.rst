@@ -474,6 +474,8 @@ Registers
 
 The register file lives in the APB domain. Every access completes in one
 access phase (``apb_pready`` is high in each access phase and low in reset).
+The APB logic leaves reset two ``pclk`` edges after ``presetn`` rises, so an
+access that starts earlier waits, with ``apb_pready`` low, until then.
 An access to an address outside the table ends with ``apb_pslverr`` and reads
 0. Writes to the read-only registers are ignored without error.
 
@@ -602,7 +604,8 @@ bypassed.
    * - after release
      - ready outputs rise within 4 ``clk`` cycles; streams start again with
        macroblock 0
-     - the first APB access is served normally
+     - the first APB access is served; one that starts within two ``pclk``
+       cycles of the release gets up to two wait states
 
 The minimum lengths let the other domain see each reset: 60 ns of ``rst_n``
 keeps the core's out-of-reset level low for at least three ``pclk`` periods,

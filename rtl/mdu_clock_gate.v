@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit's latch-based integrated clock gate cell.
+module mdu_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
