@@ -1,0 +1,75 @@
+#!/bin/bash
+set -euo pipefail
+build=$1
+lanes=$2
+shift 2
+root=$(pwd)
+kit=$(realpath "$PDK_ROOT/ihp-sg13g2/libs.ref")
+libraries=(
+    "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
+    "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+)
+
+# WORK FOLDER
+# eqcheck refuses paths through links and inputs beside its job, so it runs in the resolved folder with the
+# inputs one level down.
+work=$(realpath -m "$build/eqcheck")
+rm -rf "$work"
+mkdir -p "$work/in"
+sources=()
+for file in "$@"; do
+    sources+=("$root/$file")
+done
+
+# REFERENCE
+# The RTL ties the scan outputs low and the layout drives them from the chains, so both sides lose them.
+library_words=()
+for library in "${libraries[@]}"; do
+    library_words+=(--lib "$library")
+done
+gatesyn ref --top mdu -G "LANES=$lanes" "${library_words[@]}" --remove-port scan_out \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
+python3 - "$build/4_place.v" "$work/in/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"\n\s*scan_out,", "", text, count=1)
+text = re.sub(r"\boutput \[8:0\] scan_out;", "wire [8:0] scan_out;", text, count=1)
+open(sys.argv[2], "w").write(text)
+PYTHON
+cp -r "$build/synth/stages" "$work/in/stages"
+
+# JOB
+# Values that the RTL leaves open may take any value in the netlist, as synthesis chose them.
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case)\b" "$work/in/ref.findings"; then
+    golden_x=dont_care
+fi
+quoted=$(printf "'%s', " "${libraries[@]}")
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'mdu'
+verilog_design2_top: 'mdu'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+YAML
+
+# PROOF
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+echo "equivalence: exit $status (golden_x $golden_x)"
+exit $status
