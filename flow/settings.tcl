@@ -1,0 +1,26 @@
+# OUTLINE
+set target_utilization 0.46
+set aspect_ratio 1.4
+set core_margin 15.0
+set site_width 0.48
+set row_height 3.78
+set placed_utilization_limit 0.56
+
+# KEEP-OUT
+set keepout_width_share 0.2
+set keepout_height_share 0.25
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# MACRO COLUMN
+set column_x 60.0
+set pin_channel 56.0
+set pair_gap 10.0
+set macro_halo 2.0
+
+# ROUTING
+set signal_layers Metal1-Metal5
+set pin_layers {Metal2 Metal3}
+
+# SCAN
+set clk_chains 8
+set pclk_chains 1
