@@ -601,15 +601,17 @@ module mdu_tb;
   task automatic apb_master();
     int waits;
     int allowed_waits;
+    int required_waits;
     int resets_before;
     bit ready;
     forever begin
       wait (request_ticket != done_ticket);
       resets_before = apb_resets;
       @(negedge pclk);
-      // The APB logic leaves reset two pclk edges after presetn rises, so an access that starts before then
-      // may wait up to two cycles.
+      // The APB logic leaves reset two pclk edges after presetn rises. An access that starts before then
+      // waits up to two cycles, and one whose setup phase is sampled while the logic is still in reset must wait.
       allowed_waits = ($realtime - presetn_rise_ns < 2.0 * pclk_period_ns) ? 2 : 0;
+      required_waits = ($realtime - presetn_rise_ns < pclk_period_ns) ? 1 : 0;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = request_write;
@@ -635,6 +637,9 @@ module mdu_tb;
       end else if (waits > allowed_waits) begin
         error($sformatf("access to 0x%03h took %0d wait states, expected at most %0d", request_address, waits,
                         allowed_waits));
+      end else if (waits < required_waits) begin
+        error($sformatf("access to 0x%03h in the first pclk cycle after presetn rose took no wait state",
+                        request_address));
       end
       @(negedge pclk);
       apb_psel = 1'b0;
