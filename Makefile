@@ -1,0 +1,46 @@
+# Everything is built under build/, which is best a link to a cache folder outside the checkout.
+SHELL = /bin/bash
+.DEFAULT_GOAL = help
+
+# CONTENT STAMPS
+# A stage depends on the checksums of its source files, and a checksum file is rewritten only when the content
+# changes, so a stage is redone after an edit and not after a fresh checkout or a touch.
+CONTENT = build/content
+content = $(patsubst %,$(CONTENT)/%.sum,$(1))
+
+$(CONTENT)/%.sum: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE help ci model-check bench xcheck signoff-function signoff views
+FORCE:
+
+include flow/flow.mk
+-include flow/backend.mk
+
+help:
+	@echo "make ci            the landing checks (model, bench and mutants, four-state, flow to placement, equivalence, early sign-off)"
+	@echo "make signoff       the whole flow to GDS, the sign-off run and the own sign-off scripts"
+	@echo "make bench         every run of the top-level testbench"
+	@echo "make place         synthesis, floorplan, scan, power grid and placement"
+
+ci:
+	scripts/ci.sh
+
+# MODEL AND BENCH
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+bench:
+	scripts/run_bench.sh
+
+xcheck:
+	scripts/xcheck.sh
+
+signoff-function:
+	signoff run signoff/mdu.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# SIGN-OFF
+signoff: gds
+	signoff run signoff/mdu.toml

@@ -1,0 +1,36 @@
+#!/bin/bash
+# Runs every landing check in order and prints one line per step and a closing count.
+cd "$(dirname "$0")/.."
+
+steps=(
+  "model:make model-check"
+  "function:make signoff-function"
+  "four-state:make xcheck"
+  "synthesis:make synth"
+  "placement:make place"
+  "floorplan:make check"
+  "equivalence:make equiv"
+  "early:make early"
+)
+
+mkdir -p build/ci
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  name=${step%%:*}
+  command=${step#*:}
+  start=$(date +%s)
+  if $command > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    result=PASS
+  else
+    failed=$((failed + 1))
+    result=FAIL
+  fi
+  printf "%s %-12s %5d s  %s\n" "$result" "$name" "$(( $(date +%s) - start ))" "$command"
+  if [ $result = FAIL ]; then
+    tail -n 25 "build/ci/$name.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
