@@ -16,7 +16,7 @@ $(CONTENT)/%.sum: % FORCE
 FORCE:
 
 include flow/flow.mk
--include flow/backend.mk
+include flow/backend.mk
 
 help:
 	@echo "make ci            the landing checks (model, bench and mutants, four-state, flow to placement, equivalence, early sign-off)"

@@ -27,7 +27,8 @@ and ``dec_data`` must hold while a record waits, ``win_ready``, ``cur_ready``,
 ``hint_ready`` and ``dec_valid`` must be low while ``rst_n`` is low, the three
 ready outputs must rise within four cycles of the release, ``apb_pready`` must
 be low while ``presetn`` is low and high in the first access cycle of every
-access, and no control output may be unknown once its reset has acted. A
+access (an access sampled while the APB logic is still leaving reset must
+wait, and may wait up to two cycles), and no control output may be unknown once its reset has acted. A
 record after the last expected one fails the run. A run fails when it waits
 40,000 cycles for a record, and a watchdog ends it after 10 ms of simulated
 time.
@@ -161,3 +162,47 @@ fails if ``win_ready``, ``cur_ready``, ``hint_ready``, ``dec_valid``,
 ``apb_pready`` or ``apb_pslverr`` is X or Z at any edge of its clock after the
 reset has acted, if a record carries unknown bits, if a read returns unknown
 data or if no record arrives. The log is ``build/bench/xcheck.log``.
+
+Coverage and mutants
+--------------------
+
+The sign-off tool measures both on the RTL with all ten runs. At commit
+29aa206 coverage reached 99.6% of lines (964 of 968) and 99.2% of branches
+(385 of 388). The lines not reached are a branch of the sequencer's
+dual-prime sweep control and the reset synchronizer's bypass arm, which only
+``test_mode`` selects.
+
+The mutant run caught 26 of 30 drawn over all modules and passed the control
+draw. Four survivors were read and judged to change no output that the
+specification defines, so no test can catch them:
+
+* ``u_window.bottom_enable[1]`` stuck at 1 only adds reads of bank 1 bottom,
+  whose output register takes the macro's data only in the cycles it needs.
+* ``count == 3`` stuck at 0 in the logic of the status receiver's busy flag
+  leaves that flag set through the acknowledge phase, where the acknowledge
+  branch decides anyway.
+* ``low_gap[4]`` stuck at 1 in ``low_gap >= 0`` of a dual-prime span check
+  can only raise a negative value by 16, and a negative value with bit 4
+  clear is at most -17, so the sign never changes.
+* ``~phase`` stuck at 1 in the loader's view of the top field's reads only
+  makes fills wait during dual-prime, when both fields are read and fills
+  wait anyway.
+
+An earlier mutant, the APB reset synchronizer bypassed in functional mode,
+survived the first mutant run. The bench now requires a wait state for an
+access sampled while the APB logic is still in reset, and catches it.
+
+Weaknesses
+----------
+
+* Zero-delay simulation cannot show a partly cleared word on a crossing, so
+  the rule that a receiver never commits a mix rests on the structure: the
+  receiver samples only under the synchronized request and commits four
+  cycles later. The ``cdc`` run shows the protocol outcome for a reset in each
+  cycle of a transfer.
+* Status record counts in the cases stay below 25, so a mix of two counts in
+  STATUS is a weak check.
+* The ``overlap`` run checks the records, not that fills actually meet the
+  search in the same cycle.
+* The reference model and the second implementation used to check it share
+  one reading of the specification.

@@ -38,7 +38,7 @@ set top_spacing 8.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $core_strap_pitch \
-    -offset [expr {$row_height / 2 - $strap_width / 2}]
+    -offset [expr {$row_height / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -spacing $top_spacing -offset 5.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

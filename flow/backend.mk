@@ -1,0 +1,77 @@
+include tools/backend.mk
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON_EXE ?= python3
+FINAL = $(FLOW_BUILD)/final
+BACKEND_ENV = $(PNR_ENV) CTS_TREE_ARGS="$(CTS_TREE_ARGS)"
+MODES = func shift capture
+
+# A stage that fails still writes its database for debugging; the target goes, so that make runs it again.
+define run_stage
+	mkdir -p $(LOGS)
+	$(BACKEND_ENV) $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+		|| { grep -h "FAULT\|ERROR" $(LOGS)/$(2).log; rm -f $(FLOW_BUILD)/$(2).odb; exit 1; }
+	grep -h "$(3)" $(LOGS)/$(2).log
+endef
+
+.PHONY: cts route finish gds clock scan
+
+# CLOCK TREE AND TIMING REPAIR
+cts: $(FLOW_BUILD)/6_repair.odb
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_SCRIPTS) tools/backend.mk
+	$(call run_stage,cts,5_cts,^CTS)
+
+$(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/5_cts.odb flow/repair.tcl $(SDC_FILES)
+	$(call run_stage,repair,6_repair,^Repair)
+
+# ROUTING
+# The ECO stage repairs what extracted timing still misses, and passes the route on unchanged when nothing does.
+route: $(FLOW_BUILD)/8_eco.odb
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_repair.odb flow/route.tcl
+	$(call run_stage,route,7_route,^Route)
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_fix.tcl
+	$(call run_stage,eco_fix,8_eco,^ECO)
+
+# FILL, CHECKS, NETLIST AND PARASITICS
+finish: $(FLOW_BUILD)/9_final.odb
+
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/finish.tcl
+	$(call run_stage,finish,9_final,^Finish)
+
+# GDS
+gds: $(FINAL)/mdu.gds
+
+$(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb scripts/gds_merge.py
+	mkdir -p $(FINAL) $(LOGS)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_BUILD)/9_final.def --out $@ \
+		--lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+		--lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		--gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+		--gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+		--gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+		--layer-map $(PLATFORM)/sg13g2.map > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	tail -1 $(LOGS)/gds.log
+
+# OWN SIGN-OFF SCRIPTS
+# Each mode's clock figures land in one text file that the run records quote.
+clock: $(FLOW_BUILD)/9_final.odb scripts/clock_report.tcl
+	rm -f $(FINAL)/clock_*.txt
+	mkdir -p $(FINAL) $(LOGS)
+	for mode in $(MODES); do \
+		MODE=$$mode DEF=$(FLOW_BUILD)/9_final.def SPEF_PREFIX=$(FLOW_BUILD)/9_final REPORT=$(FINAL)/clock_$$mode.txt \
+			openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_$$mode.log 2>&1; \
+		status=$$?; \
+		cat $(FINAL)/clock_$$mode.txt >> $(FINAL)/clock_report.txt 2>/dev/null || echo "$$mode: no report" >> $(FINAL)/clock_report.txt; \
+		[ $$status -eq 0 ] || failed="$$failed $$mode"; \
+	done; \
+	cat $(FINAL)/clock_report.txt; \
+	[ -z "$$failed" ] || { echo "clock report failed in:$$failed"; exit 1; }
+
+scan: $(FLOW_BUILD)/9_final.odb scripts/scan_shift.sh tests/scan_shift_tb.sv
+	scripts/scan_shift.sh $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/scan_shift

@@ -1,0 +1,260 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_stage 7_route
+set block [ord::get_db_block]
+set started [clock seconds]
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_dont_use {
+    sg13g2_sighold sg13g2_lgcp_1
+    sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_sdfrbp_*
+    sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+}
+
+# EXTRACTED PARASITICS
+# As in the final stage: cut resistances from the technology LEF, nominal rules, capacitance 12% up at the slow
+# corner and down at the fast one.
+proc extract_corners {name} {
+    set lef [open $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+    set text [read $lef]
+    close $lef
+    foreach {match layer body} [regexp -all -inline {LAYER (\w+)\s*\n(.*?)END \1} $text] {
+        if {[regexp {TYPE CUT} $body] && [regexp {RESISTANCE\s+([\d.]+)} $body -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    set spef [open $::build/$name.spef]
+    set text [read $spef]
+    close $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set spef [open $::build/${name}_$corner.spef w]
+        puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $spef
+        read_spef -corner $corner $::build/${name}_$corner.spef
+    }
+}
+
+proc slack_summary {stage} {
+    foreach scene {slow fast} {
+        foreach delay {max min} {
+            set failing [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set tns [tcl::mathop::+ 0.0 {*}[lmap path $failing { get_property $path slack }]]
+            set worst [lmap path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+                get_property $path slack
+            }]
+            puts [format "%s: %s %s WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $stage $scene \
+                [dict get {max setup min hold} $delay] [tcl::mathfunc::min {*}$worst] $tns [llength $failing]]
+        }
+    }
+}
+
+proc missed {delay} {
+    llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1]
+}
+
+# Each instance's master and place, and each net's pins, so that the nets an edit touched can be found after it.
+proc layout_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set state net [$net getName] [lsort [lmap term [$net getITerms] {
+            list [[$term getInst] getName] [[$term getMTerm] getName]
+        }]]
+    }
+    return $state
+}
+
+proc touched_nets {before} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before inst $name] || [dict get $before inst $name] ne $now} {
+            foreach term [$inst getITerms] {
+                if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+                    dict set nets [[$term getNet] getName] 1
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+        if {![dict exists $before net [$net getName]] || [dict get $before net [$net getName]] ne $pins} {
+            dict set nets [$net getName] 1
+        }
+    }
+    dict keys $nets
+}
+
+# An edit round starts an incremental route and notes the layout. At its end new and changed cells are legalized
+# with the others held, every net whose pins changed or moved loses its wires so that the router takes it up
+# again, and the route is finished and checked.
+proc begin_edits {} {
+    set ::before [layout_state]
+    global_route -start_incremental
+}
+
+proc end_edits {stage} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $::before inst [$inst getName]] && [dict get $::before inst [$inst getName]] eq $now
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set touched [touched_nets $::before]
+    foreach name $touched {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_connect
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $::build/8_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
+    set violations [detailed_route_num_drvs]
+    check_antennas -report_file $::build/8_eco_antenna.rpt
+    set antennas [ant::antenna_violation_count]
+    puts "$stage: [expr {[llength [$block getInsts]] - [dict size [dict get $::before inst]]}] cells added,\
+        [llength $touched] nets rerouted, $violations router violations, $antennas antenna violations"
+    set ::violations [list $violations $antennas]
+}
+
+# CLOCK SKEW TRIM
+# The tree is walked from the root with the arrivals at the slow corner. A buffer whose flops reach above the
+# middle 98% and all lie above the median gets one size stronger. One whose flops reach below it and all lie below
+# the median gets one size weaker, or a buffer ahead of it when they are early by more than 40 ps and the buffer's
+# 0.1 ns leaves them under the late bound: a weaker driver gains little delay. Where a buffer cannot change, its
+# branches are looked at. Each leaf keeps its sinks, and the SRAM branch stays as it is.
+proc clock_subtree {inst} {
+    set output [expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+    set times {}
+    set children {}
+    set leaf 0
+    foreach term [[[$inst findITerm $output] getNet] getITerms] {
+        if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+        set load [$term getInst]
+        set master [[$load getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp_* $master]} {
+            lappend children $load
+            lappend times {*}[clock_subtree $load]
+        } elseif {[string match sg13g2_sdf* $master]} {
+            lappend times [get_property [get_pins [$load getName]/CLK] arrival_max_rise]
+            set leaf 1
+        }
+    }
+    set ::clock_children($inst) $children
+    set ::clock_span($inst) [list $leaf {*}[expr {[llength $times] ? [list [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times]] : {}}]]
+    return $times
+}
+
+proc trim_subtree {inst bounds} {
+    lassign $bounds early_bound median late_bound
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    lassign $::clock_span($inst) leaf earliest latest
+    if {$earliest eq ""} {
+        return 0
+    }
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set free [expr {$size >= 0 && ![$inst isDoNotTouch] && ![string match clk_sram_* [$inst getName]]}]
+    if {$free && $latest > $late_bound && $earliest > $median && $size < [llength $sizes] - 1} {
+        replace_cell $inst [lindex $sizes $size+1]
+        return 1
+    }
+    if {$free && $earliest < $early_bound && $latest < $median} {
+        if {$early_bound - $earliest > 0.04 && $latest + 0.1 < $late_bound} {
+            set name clk_trim[incr ::trim_count]
+            insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name \
+                -net_name ${name}_out
+            return 1
+        }
+        if {$size > 0} {
+            replace_cell $inst [lindex $sizes $size-1]
+            return 1
+        }
+    }
+    set changes 0
+    foreach child $::clock_children($inst) {
+        incr changes [trim_subtree $child $bounds]
+    }
+    return $changes
+}
+
+proc trim_clock {} {
+    set root [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
+    set times [lsort -real [clock_subtree $root]]
+    set bounds [lmap share {0.01 0.5 0.99} { lindex $times [expr {int($share * [llength $times])}] }]
+    puts [format "ECO: clk flops at %.3f to %.3f ns at the slow corner, middle 98%% %.3f to %.3f ns" \
+        [lindex $times 0] [lindex $times end] [lindex $bounds 0] [lindex $bounds 2]]
+    set changes [trim_subtree $root $bounds]
+    puts "ECO: $changes clock buffers trimmed"
+    return $changes
+}
+
+# CLOCK TREE
+set trim_count 0
+set violations {0 0}
+extract_corners 8_eco_before
+slack_summary "ECO before, func"
+foreach round {1 2 3} {
+    begin_edits
+    if {![trim_clock]} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
+    end_edits "ECO, clock round $round"
+    extract_corners 8_eco_round$round
+}
+slack_summary "ECO after the clock trim, func"
+
+# FUNCTIONAL MODE
+begin_edits
+set edits 0
+if {[missed max]} {
+    repair_timing -setup -setup_margin 0.0
+    incr edits
+}
+if {[missed min]} {
+    repair_timing -hold -hold_margin 0.0
+    incr edits
+}
+
+# SHIFT MODE
+# The scan paths are timed with scan_en high only; their constraints replace those of func here.
+read_sdc -mode shift constraints/mdu_shift.sdc
+slack_summary "ECO before, shift"
+if {[missed min]} {
+    repair_timing -hold -hold_margin 0.0
+    incr edits
+}
+if {$edits} {
+    end_edits "ECO, timing"
+} else {
+    global_route -end_incremental -allow_congestion
+    puts "ECO: no timing repair needed"
+}
+
+lassign $violations routing antennas
+if {$routing || $antennas} {
+    fault "the ECO route left $routing router violations and $antennas antenna violations"
+}
+puts "ECO: [expr {[clock seconds] - $started}] s"
+
+write_stage 8_eco
+finish_checks eco
