@@ -42,5 +42,17 @@ signoff-function:
 	signoff run signoff/mdu.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # SIGN-OFF
-signoff: gds
-	signoff run signoff/mdu.toml
+# The sign-off run judges the layout, and the own scripts cover what it does not measure. Every part runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: gds signoff/mdu_power.toml
+	status=0; \
+	signoff run signoff/mdu.toml || status=1; \
+	$(MAKE) clock || status=1; \
+	$(MAKE) scan || status=1; \
+	$(MAKE) check || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
+
+# The supply feed points follow the final layout's TopMetal1 straps.
+signoff/mdu_power.toml: $(FLOW_BUILD)/9_final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(FLOW_BUILD)/9_final.def --out $@

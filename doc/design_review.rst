@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below has its
 failing case, and the plan was fixed before the RTL was written. Rows DR1 to
-DR12 come from that review. Rows DR13 to DR17 were found later by reading the
+DR12 come from that review. Rows DR13 to DR18 were found later by reading the
 plan and the requirements again, and by working the dual-prime arithmetic
-through. The bench runs named in the last column are those of the top-level
+through, and DR18 by the testbench. The bench runs named in the last column are those of the top-level
 testbench (doc/verification.rst).
 
 .. list-table::
@@ -151,3 +151,12 @@ testbench (doc/verification.rst).
        the synchronized request has stayed high for four further cycles, long
        enough to see a reset of the sender.
      - bench run cdc, resets in each cycle of both transfers
+   * - DR18
+     - The specification said that every APB access completes in one access
+       phase. An access whose setup phase falls in the first ``pclk`` cycle
+       after ``presetn`` rises is sampled while the APB logic is still held by
+       its reset synchronizer, so it cannot complete without waiting.
+     - low
+     - The specification lets such an access wait up to two cycles, with
+       ``apb_pready`` low, and requires the wait while the logic is in reset.
+     - bench run resets, APB access in the first cycle after the release

@@ -54,6 +54,12 @@ Physical
 * Pins: window fill and current macroblocks west, hints north, decision
   records east, APB, scan, clocks and resets south.
 * Signal routing stays on Metal1 to Metal5. The block's supply pins are its
-  TopMetal1 straps, and TopMetal2 is left to the chip.
+  TopMetal1 straps (VDD and VSS alternating, 4 um wide, a pair every
+  100.8 um), and TopMetal2 is left to the chip.
+* The static drop budget of 3% per rail is the block's own share. It is
+  measured with the supply fed at both ends of every TopMetal1 strap, 2 um
+  inside the north and south die edges, as signoff/mdu_power.toml lists them.
+  The chip's grid must reach each strap at least there, and its own drop adds
+  to the block's.
 * The north-east corner (a fifth of the width by a quarter of the height) is
   empty below TopMetal1 and holds the chip's process and temperature monitor.

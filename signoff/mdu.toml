@@ -1,9 +1,9 @@
-include = "signoff/mdu.limits.toml"
+include = ["signoff/mdu.limits.toml", "signoff/mdu_power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/synth/mdu_synth.v"
-def = "build/flow/final/mdu_final.def"
+def = "build/flow/9_final.def"
 gds = "build/flow/final/mdu.gds"
 
 # MODES
