@@ -23,6 +23,7 @@ help:
 	@echo "make signoff       the whole flow to GDS, the sign-off run and the own sign-off scripts"
 	@echo "make bench         every run of the top-level testbench"
 	@echo "make place         synthesis, floorplan, scan, power grid and placement"
+	@echo "make views         hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC"
 
 ci:
 	scripts/ci.sh
@@ -44,7 +45,7 @@ signoff-function:
 # SIGN-OFF
 # The sign-off run judges the layout, and the own scripts cover what it does not measure. Every part runs even
 # when an earlier one fails, and the target fails if any did.
-signoff: gds signoff/mdu_power.toml
+signoff: gds views signoff/mdu_power.toml
 	status=0; \
 	signoff run signoff/mdu.toml || status=1; \
 	$(MAKE) clock || status=1; \

@@ -15,7 +15,7 @@ define run_stage
 	grep -h "$(3)" $(LOGS)/$(2).log
 endef
 
-.PHONY: cts route finish gds clock scan
+.PHONY: cts route finish gds clock scan views
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_BUILD)/6_repair.odb
@@ -75,3 +75,12 @@ clock: $(FLOW_BUILD)/9_final.odb scripts/clock_report.tcl
 
 scan: $(FLOW_BUILD)/9_final.odb scripts/scan_shift.sh tests/scan_shift_tb.sv
 	scripts/scan_shift.sh $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/scan_shift
+
+# HAND-OFF VIEWS
+views: $(FINAL)/mdu.gds $(call content,flow/views.tcl)
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner $(PNR_ENV) $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL)/mdu.gds $(FLOW_BUILD)/views/
+	ls $(FLOW_BUILD)/views
