@@ -59,12 +59,15 @@ $(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb scripts/gds_merge.py
 	tail -1 $(LOGS)/gds.log
 
 # OWN SIGN-OFF SCRIPTS
-# Each mode's clock figures land in one text file that the run records quote.
+# Each mode's clock figures land in one text file that the run records quote. The clock report reads the kit's
+# technology LEF, which calls the TopVia1 via rule viaTop1Array where the platform's LEF, and so the layout, says
+# viagen56, so the report reads a copy of the DEF with the kit's name for it.
 clock: $(FLOW_BUILD)/9_final.odb scripts/clock_report.tcl
 	rm -f $(FINAL)/clock_*.txt
 	mkdir -p $(FINAL) $(LOGS)
+	sed 's/+ VIARULE viagen56 /+ VIARULE viaTop1Array /' $(FLOW_BUILD)/9_final.def > $(FINAL)/9_final_kit_vias.def
 	for mode in $(MODES); do \
-		MODE=$$mode DEF=$(FLOW_BUILD)/9_final.def SPEF_PREFIX=$(FLOW_BUILD)/9_final REPORT=$(FINAL)/clock_$$mode.txt \
+		MODE=$$mode DEF=$(FINAL)/9_final_kit_vias.def SPEF_PREFIX=$(FLOW_BUILD)/9_final REPORT=$(FINAL)/clock_$$mode.txt \
 			openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_$$mode.log 2>&1; \
 		status=$$?; \
 		cat $(FINAL)/clock_$$mode.txt >> $(FINAL)/clock_report.txt 2>/dev/null || echo "$$mode: no report" >> $(FINAL)/clock_report.txt; \

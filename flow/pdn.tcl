@@ -20,6 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   4.3e-6 * 0.103 / W * P^2 / 8, 0.4 mV for W = 1.4 um. Electromigration (2 mA/um) asks 0.85 um for 1.7 mA.
 # - TopMetal1 is the block's pin. Fed only at the die's north and south edges, a strap of width T carries its
 #   100 um column of 1,425 um (5.5 mA) and drops 5.5e-3 * 0.021 / T * 1425 / 8 = 20.6 mV / T: 5 mV for T = 4 um.
+# - A via stack from a TopMetal1 strap down to a Metal1 rail carries the rail's current over one strap pitch, about
+#   30 uA, which two cuts carry with ease. A stack the strap's full width closes about 9 Metal2 and 9 Metal4 tracks
+#   under each strap: 9% of the vertical tracks, and a fifth of those in the 45 um strip west of the macro column.
 # The sum stays near 6 mV, so drop does not bind, and the Metal5 track share decides. Straps stay at 1.4 um, the
 # widest that still takes single-cut vias (above it the grid builder finds no room for the rail stacks beside them).
 # With its spacing a strap blocks 5 tracks of 0.42 um, so a pair every 60.48 um (144 tracks) takes 7% of the layer
@@ -40,7 +43,7 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $core_strap_pitch \
     -offset [expr {$row_height / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -spacing $top_spacing -offset 5.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRID

@@ -17,9 +17,9 @@ set placement_density 0.55
 
 # PLACEMENT GUIDES
 # The registers at the ports are held to boxes beside their pins and their logic follows: hints at the north edge,
-# the record register against the east edge below the keep-out, the APB block at the south pins. Other cells may
-# enter the boxes, and buffers added later join no group. The alignment network, the cache and the lanes are left
-# to the placer, because a box at the column's middle stretched the sequencer's select nets by over 1 ns.
+# the record register against the east edge below the keep-out, the APB block at the south pins. The legalizer keeps
+# other cells out of the boxes, and buffers added later join no group. The alignment network, the cache and the lanes
+# are left to the placer, because a box at the column's middle stretched the sequencer's select nets by over 1 ns.
 proc guide {name box patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -60,6 +60,119 @@ guide east [list [expr {$die_width - $margin - 60}] $margin [expr {$die_width - 
     {u_decide.dec_data* u_decide.dec_valid*}
 guide south [list $edge $margin [expr {$keepout_x - $margin}] [expr {$margin + 120}]] {u_apb.*}
 
+# PIN CHANNEL FENCES
+# While the cells are spread, each pin channel is closed to all but the cells that serve its macros. Left open, the
+# channels filled with alignment, dual-prime and loader logic whose nets joined two channels and crossed both mouths.
+proc is_macro {inst} {
+    [$inst getMaster] isBlock
+}
+
+proc is_register {inst} {
+    string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+
+proc direction {term} {
+    [$term getMTerm] getIoType
+}
+
+# Gates on a path of up to three from a register's output back to its own input: its hold mux.
+proc hold_gates {register} {
+    set input [[$register findITerm D] getNet]
+    set output [[$register findITerm Q] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        return {}
+    }
+    set found {}
+    set paths [list [list $output {}]]
+    foreach level {1 2 3} {
+        set next {}
+        foreach path $paths {
+            lassign $path net gates
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {[direction $term] ne "INPUT" || [is_macro $inst] || [is_register $inst]} continue
+                foreach out [$inst getITerms] {
+                    if {[direction $out] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+                    if {[$out getNet] eq $input} {
+                        lappend found {*}$gates $inst
+                    } else {
+                        lappend next [list [$out getNet] [concat $gates [list $inst]]]
+                    }
+                }
+            }
+        }
+        set paths $next
+    }
+    return $found
+}
+
+# A channel's cells: those that drive its macros' inputs on nets of their own, the registers that the macros'
+# outputs drive, and those registers' hold muxes. Tie nets that reach other macros are left to the repair step,
+# which gives every pin its own tie cell.
+proc channel_cells {macros} {
+    set members {}
+    foreach macro $macros {
+        foreach term [$macro getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set shared 0
+            foreach other [$net getITerms] {
+                if {[is_macro [$other getInst]] && [$other getInst] ni $macros} {
+                    set shared 1
+                }
+            }
+            if {$shared} continue
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[is_macro $inst]} continue
+                if {[direction $term] eq "INPUT" && [direction $other] eq "OUTPUT"
+                    || [direction $term] eq "OUTPUT" && [direction $other] eq "INPUT" && [is_register $inst]} {
+                    dict set members $inst 1
+                }
+            }
+        }
+    }
+    foreach register [dict keys $members] {
+        if {[is_register $register]} {
+            foreach inst [hold_gates $register] {
+                dict set members $inst 1
+            }
+        }
+    }
+    dict keys $members
+}
+
+set column [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {![is_macro $inst]} continue
+    list $inst [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}]]
+set fences {}
+foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+    set low [lindex $lower 2]
+    set high [lindex $upper 1]
+    if {$high - $low < $pin_channel / 2 * $dbu} continue
+    set facing {}
+    if {[[lindex $lower 0] getOrient] eq "MX"} {
+        lappend facing [lindex $lower 0]
+    }
+    if {[[lindex $upper 0] getOrient] eq "R0"} {
+        lappend facing [lindex $upper 0]
+    }
+    set box [[lindex $upper 0] getBBox]
+    set name channel[llength $fences]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
+    set group [odb::dbGroup_create $region $name]
+    set cells [channel_cells $facing]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    lappend fences $region
+    puts [format "Fence %s: %d cells of %s, y %.2f to %.2f" $name [llength $cells] \
+        [join [lmap inst $facing { $inst getName }] " and "] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
 # GLOBAL PLACEMENT
 # The first pass ignores timing: the scan chains are not stitched yet, and their order follows this placement.
 global_placement -density $placement_density
@@ -69,6 +182,15 @@ stitch_scan_chains $clk_chains $pclk_chains
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $placement_density
+
+# The fences go once the cells are spread. The legalizer keeps a region closed to every cell outside its group, and the
+# tie copies, hold buffers and clock buffers of the later steps belong beside the macro pins that they serve.
+foreach region $fences {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # REPAIR

@@ -12,7 +12,9 @@ set keepout_height_share 0.25
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # MACRO COLUMN
-set column_x 60.0
+# The strip west of the column is 60 um wide. At 45 um the input registers of the window and the current block
+# filled it, and the fill bus to the four bank channels ran out of vertical tracks there.
+set column_x 75.0
 set pin_channel 56.0
 set pair_gap 10.0
 set macro_halo 2.0
