@@ -185,28 +185,43 @@ set middle [lindex $channels [expr {[llength $channels] / 2}]]
 lappend zones [list [$core xMin] [$core yMin] $column_west [$core yMax] \
     [expr {([$core xMin] + $column_west) / 2}] [expr {([lindex $middle 0] + [lindex $middle 1]) / 2}]]
 
+# Flops behind a clock gate get a zone root of their own on the gate's output, since the register tree's buffers
+# cannot enter the column either: left to it, the combiner's hold-SRAM input registers in the top channel hung on
+# leaves north of that SRAM, and two clock pins reached 228 ps of slew.
+set sources [list $clock_net]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        lappend sources $net
+    }
+}
 set zone_roots {}
+set zone_sources {}
 set index 0
-foreach zone $zones {
-    lassign $zone x_low y_low x_high y_high root_x root_y
-    set terms {}
-    foreach term [$clock_net getITerms] {
-        set inst [$term getInst]
-        lassign [$inst getLocation] x y
-        if {[is_register $inst] && $x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
-            lappend terms $term
+foreach source $sources {
+    foreach zone $zones {
+        lassign $zone x_low y_low x_high y_high root_x root_y
+        set terms {}
+        foreach term [$source getITerms] {
+            set inst [$term getInst]
+            lassign [$inst getLocation] x y
+            if {[is_register $inst] && $x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+                lappend terms $term
+            }
         }
+        if {![llength $terms]} continue
+        set root [new_buffer sg13g2_buf_16 clk_zone$index clk_zone${index}_tree $root_x $root_y]
+        set net [[$root findITerm X] getNet]
+        foreach term $terms {
+            $term disconnect
+            $term connect $net
+        }
+        lappend zone_roots $root
+        lappend zone_sources $source
+        puts "CTS: clk_zone$index gathers [llength $terms] flops of [$source getName]"
+        incr index
     }
-    if {![llength $terms]} continue
-    set root [new_buffer sg13g2_buf_16 clk_zone$index clk_zone${index}_tree $root_x $root_y]
-    set net [[$root findITerm X] getNet]
-    foreach term $terms {
-        $term disconnect
-        $term connect $net
-    }
-    lappend zone_roots $root
-    puts "CTS: clk_zone$index gathers [llength $terms] flops"
-    incr index
 }
 global_connect
 clock_tree_synthesis -clk_nets [lmap root $zone_roots { [[$root findITerm X] getNet] getName }] \
@@ -227,8 +242,8 @@ while {[llength $next]} {
     }
 }
 set_dont_touch [get_cells $zone_cells]
-foreach root $zone_roots {
-    [$root findITerm A] connect $clock_net
+foreach root $zone_roots source $zone_sources {
+    [$root findITerm A] connect $source
 }
 
 # REGISTER TREES

@@ -197,6 +197,26 @@ estimate_parasitics -placement
 # Every port gets its own buffer. scan_en and test_mode are held by case analysis in this mode but still fan out to
 # every register, so their nets are repaired too.
 buffer_ports
+# buffer_ports passes over the scan inputs, whose nets the stitching made after the constraints were read, and they
+# met their chains' first flops directly. Any input that still reaches a cell other than a buffer gets one here.
+set port_buffers 0
+foreach name [lmap port [all_inputs -no_clocks] { get_name $port }] {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach term [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    regsub -all {[^A-Za-z0-9_]} [$port getName] _ name
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer_$name \
+        -net_name ${name}_buffered
+    incr port_buffers
+}
+puts "Placement: $port_buffers input ports buffered after buffer_ports"
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
