@@ -40,14 +40,14 @@ xcheck:
 	scripts/xcheck.sh
 
 signoff-function:
-	signoff run signoff/mdu.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/mdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # SIGN-OFF
 # The sign-off run judges the layout, and the own scripts cover what it does not measure. Every part runs even
 # when an earlier one fails, and the target fails if any did.
 signoff: gds views signoff/mdu_power.toml
 	status=0; \
-	signoff run signoff/mdu.toml || status=1; \
+	signoff run -j 8 --record signoff/mdu.toml || status=1; \
 	$(MAKE) clock || status=1; \
 	$(MAKE) scan || status=1; \
 	$(MAKE) check || status=1; \

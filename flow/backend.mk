@@ -15,7 +15,7 @@ define run_stage
 	grep -h "$(3)" $(LOGS)/$(2).log
 endef
 
-.PHONY: cts route finish gds clock scan views
+.PHONY: cts route finish gds clock scan views routed-image
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_BUILD)/6_repair.odb
@@ -87,3 +87,10 @@ views: $(FINAL)/mdu.gds $(call content,flow/views.tcl)
 	done
 	cp $(FINAL)/mdu.gds $(FLOW_BUILD)/views/
 	ls $(FLOW_BUILD)/views
+
+# PICTURES
+# The routed layout and its placement density; the router left no overflow, so no congestion map is drawn.
+routed-image: $(FLOW_BUILD)/9_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/9_final.def IMAGE_DIR=$(FLOW_BUILD)/images \
+		openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/routed_image.log 2>&1 || (tail -5 $(LOGS)/routed_image.log; exit 1)
+	ls $(FLOW_BUILD)/images
