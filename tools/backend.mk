@@ -3,3 +3,9 @@
 # reserve for routing; 0.1 ns leaves the routed tree, after the ECO stage's trim, under the 150 ps that the clock
 # report allows.
 CTS_TREE_ARGS = -max_skew 0.1
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# Before detailed routing the layout tool's setup repair resizes cells on paths that met as well: three failing
+# endpoints once brought 2,498 resized cells, 667 buffers and 1,590 rebuilt cones. Only the failing paths' cells
+# change with -few_cells.
+ROUTE_REPAIR_ARGS = -few_cells
