@@ -55,5 +55,5 @@ signoff: gds views signoff/mdu_power.toml
 	exit $$status
 
 # The supply feed points follow the final layout's TopMetal1 straps.
-signoff/mdu_power.toml: $(FLOW_BUILD)/9_final.odb scripts/power_sources.py
+signoff/mdu_power.toml: $(FLOW_BUILD)/9_final.odb $(call content,scripts/power_sources.py)
 	python3 scripts/power_sources.py --def $(FLOW_BUILD)/9_final.def --out $@

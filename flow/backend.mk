@@ -4,7 +4,7 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 FINAL = $(FLOW_BUILD)/final
-BACKEND_ENV = $(PNR_ENV) CTS_TREE_ARGS="$(CTS_TREE_ARGS)"
+BACKEND_ENV = $(PNR_ENV) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" ROUTE_REPAIR_ARGS="$(ROUTE_REPAIR_ARGS)"
 MODES = func shift capture
 
 # A stage that fails still writes its database for debugging; the target goes, so that make runs it again.
@@ -20,32 +20,32 @@ endef
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_BUILD)/6_repair.odb
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_SCRIPTS) tools/backend.mk
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb $(call content,flow/cts.tcl $(FLOW_SCRIPTS) tools/backend.mk)
 	$(call run_stage,cts,5_cts,^CTS)
 
-$(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/5_cts.odb flow/repair.tcl $(SDC_FILES)
+$(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/5_cts.odb $(call content,flow/repair.tcl $(SDC_FILES))
 	$(call run_stage,repair,6_repair,^Repair)
 
 # ROUTING
 # The ECO stage repairs what extracted timing still misses, and passes the route on unchanged when nothing does.
 route: $(FLOW_BUILD)/8_eco.odb
 
-$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_repair.odb flow/route.tcl
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_repair.odb $(call content,flow/route.tcl)
 	$(call run_stage,route,7_route,^Route)
 
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_fix.tcl
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/7_route.odb $(call content,flow/eco_fix.tcl)
 	$(call run_stage,eco_fix,8_eco,^ECO)
 
 # FILL, CHECKS, NETLIST AND PARASITICS
 finish: $(FLOW_BUILD)/9_final.odb
 
-$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb flow/finish.tcl
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/8_eco.odb $(call content,flow/finish.tcl)
 	$(call run_stage,finish,9_final,^Finish)
 
 # GDS
 gds: $(FINAL)/mdu.gds
 
-$(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb scripts/gds_merge.py
+$(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb $(call content,scripts/gds_merge.py)
 	mkdir -p $(FINAL) $(LOGS)
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_BUILD)/9_final.def --out $@ \
 		--lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -62,7 +62,7 @@ $(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb scripts/gds_merge.py
 # Each mode's clock figures land in one text file that the run records quote. The clock report reads the kit's
 # technology LEF, which calls the TopVia1 via rule viaTop1Array where the platform's LEF, and so the layout, says
 # viagen56, so the report reads a copy of the DEF with the kit's name for it.
-clock: $(FLOW_BUILD)/9_final.odb scripts/clock_report.tcl
+clock: $(FLOW_BUILD)/9_final.odb $(call content,scripts/clock_report.tcl)
 	rm -f $(FINAL)/clock_*.txt
 	mkdir -p $(FINAL) $(LOGS)
 	sed 's/+ VIARULE viagen56 /+ VIARULE viaTop1Array /' $(FLOW_BUILD)/9_final.def > $(FINAL)/9_final_kit_vias.def
@@ -76,7 +76,7 @@ clock: $(FLOW_BUILD)/9_final.odb scripts/clock_report.tcl
 	cat $(FINAL)/clock_report.txt; \
 	[ -z "$$failed" ] || { echo "clock report failed in:$$failed"; exit 1; }
 
-scan: $(FLOW_BUILD)/9_final.odb scripts/scan_shift.sh tests/scan_shift_tb.sv
+scan: $(FLOW_BUILD)/9_final.odb $(call content,scripts/scan_shift.sh tests/scan_shift_tb.sv)
 	scripts/scan_shift.sh $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/scan_shift
 
 # HAND-OFF VIEWS

@@ -216,6 +216,12 @@ foreach name [lmap port [all_inputs -no_clocks] { get_name $port }] {
         -net_name ${name}_buffered
     incr port_buffers
 }
+# Timing repair removed five of these buffers on the scan inputs as needless, so they are kept as they are.
+foreach inst [$block getInsts] {
+    if {[string match port_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 puts "Placement: $port_buffers input ports buffered after buffer_ports"
 repair_design -case_ports
 detailed_placement

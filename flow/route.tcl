@@ -64,12 +64,16 @@ slack_summary "Route, global"
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # Only a real miss is repaired here, and the nets that the repair touched are routed again.
+set repair_args {}
+if {[info exists ::env(ROUTE_REPAIR_ARGS)]} {
+    set repair_args $::env(ROUTE_REPAIR_ARGS)
+}
 set setup_missed [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]]
 set hold_missed [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1]]
 if {$setup_missed || $hold_missed} {
     global_route -start_incremental -allow_congestion
     if {$setup_missed} {
-        repair_timing -setup -setup_margin 0.0
+        repair_timing -setup -setup_margin 0.0 {*}$repair_args
     }
     if {$hold_missed} {
         repair_timing -hold -hold_margin 0.0
