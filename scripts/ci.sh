@@ -11,6 +11,8 @@ steps=(
   "floorplan:make check"
   "equivalence:make equiv"
   "early:make early"
+  "layout:make gds"
+  "scan-shift:make scan"
 )
 
 mkdir -p build/ci
