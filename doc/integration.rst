@@ -58,7 +58,8 @@ Physical
   100.8 um), and TopMetal2 is left to the chip.
 * The static drop budget of 3% per rail is the block's own share. It is
   measured with the supply fed at both ends of every TopMetal1 strap, 2 um
-  inside the north and south die edges, as signoff/mdu_power.toml lists them.
+  inside the strap's ends (y = 16.9 um and 1,457.3 um, the straps ending at
+  the core's edge), 42 points in all, as signoff/mdu_power.toml lists them.
   The chip's grid must reach each strap at least there, and its own drop adds
   to the block's.
 * The north-east corner (a fifth of the width by a quarter of the height) is
