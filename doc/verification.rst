@@ -206,3 +206,6 @@ Weaknesses
   search in the same cycle.
 * The reference model and the second implementation used to check it share
   one reading of the specification.
+* The sign-off run's comparison of the netlist with the RTL proves all but 29
+  of its 25,301 compare points; the 29 (bits of the cost unit's base
+  product) rest on 20,000 random cycles (run r03c).

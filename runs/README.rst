@@ -36,9 +36,43 @@ are ideal.
      - congested, see r02
      - not run
      - 772,608 (after scan swap and repair)
+   * - r03a first full pass
+     - 8f1dd12
+     - GDS and whole sign-off (FAIL: port buffers, clock slew)
+     - 0.747
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 900,744
+   * - r03b
+     - ea2eb1a
+     - GDS and whole sign-off (FAIL: port buffers)
+     - 0.790
+     - 0
+     - 0.041
+     - 0
+     - 0
+     - 896,432
+   * - r03c
+     - 2fdec82
+     - GDS and whole sign-off (SIGNOFF PASS)
+     - 0.757
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 892,705
 
 Records
 -------
 
 * r01 first synthesis and the lane count (r01_first_synthesis.rst)
 * r02 trial placement (r02_trial_placement.rst)
+* r03 first full pass to GDS and sign-off (r03_first_full_pass.rst, with the
+  report excerpts r03a_signoff.txt, r03b_signoff.txt and r03c_signoff.txt)
+
+From r03 on, setup and hold are the sign-off run's worst slack over every
+mode and corner (hold at the fast corner in shift mode), and area is the
+placed standard cells without fill. runs/signoff.csv holds the figures of
+the last recorded sign-off run, written by the sign-off command.
