@@ -13,6 +13,7 @@ steps=(
   "early:make early"
   "layout:make gds"
   "scan-shift:make scan"
+  "sign-off:make signoff"
 )
 
 mkdir -p build/ci
