@@ -137,11 +137,25 @@ Every leaf of the cost, tracker, decision and APB regions drives at most six
 flops (two or more free sinks of eight), and the SRAM clock pins come about
 0.68 ns before the flops at the slow corner (DR3, DR4).
 
+Strict antenna check
+--------------------
+
+The kit's antenna deck, edited at run time so that a protection diode counts
+only where the net itself has one (``make antenna``, scripts/antenna_strict.sh),
+ran on the r03c GDS after the sign-off run, from commit 2fdec82's layout:
+
+.. code-block:: text
+
+   antenna-strict: 0 markers over 31 rules
+
+It took 11 minutes on one core. Its own test (``make antenna-selftest``) puts
+a 60 x 60 um Metal2 plate on an inverter's input and sees it fail with
+Ant.b markers on Metal2 and above.
+
 Not run, or left out
 --------------------
 
 * The kit's extra DRC rules, which the sign-off configuration leaves out as
   a release does for a design of over 10,000 cells; the density rules.
-* The stricter antenna deck of the kit with diodes counted only where drawn.
 * The sign-off ``rtl`` check proved all but 29 of 25,301 compare points; those
   29 (the cost unit's base product bits) rest on 20,000 random cycles.

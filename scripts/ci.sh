@@ -13,6 +13,7 @@ steps=(
   "early:make early"
   "layout:make gds"
   "scan-shift:make scan"
+  "antenna-test:make antenna-selftest"
   "sign-off:make signoff"
 )
 
