@@ -70,7 +70,8 @@ Records
 * r01 first synthesis and the lane count (r01_first_synthesis.rst)
 * r02 trial placement (r02_trial_placement.rst)
 * r03 first full pass to GDS and sign-off (r03_first_full_pass.rst, with the
-  report excerpts r03a_signoff.txt, r03b_signoff.txt and r03c_signoff.txt)
+  report excerpts r03a_signoff.txt, r03b_signoff.txt and r03c_signoff.txt,
+  and the release run r03d_release.txt)
 
 From r03 on, setup and hold are the sign-off run's worst slack over every
 mode and corner (hold at the fast corner in shift mode), and area is the

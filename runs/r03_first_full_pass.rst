@@ -137,6 +137,13 @@ Every leaf of the cost, tracker, decision and APB regions drives at most six
 flops (two or more free sinks of eight), and the SRAM clock pins come about
 0.68 ns before the flops at the slow corner (DR3, DR4).
 
+Release run
+-----------
+
+``signoff run -j 8 --release signoff/mdu.toml`` on the same layout (run r03d,
+excerpt r03d_release.txt) applies the release bars, under which an open item
+fails: ``SIGNOFF PASS mdu: 30 passed``.
+
 Strict antenna check
 --------------------
 
