@@ -12,7 +12,7 @@ $(CONTENT)/%.sum: % FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE help ci model-check bench xcheck signoff-function signoff views
+.PHONY: FORCE help ci model-check bench xcheck signoff-function signoff record views
 FORCE:
 
 include flow/flow.mk
@@ -23,6 +23,7 @@ help:
 	@echo "make signoff       the whole flow to GDS, the sign-off run and the own sign-off scripts"
 	@echo "make bench         every run of the top-level testbench"
 	@echo "make place         synthesis, floorplan, scan, power grid and placement"
+	@echo "make record        the whole sign-off run, writing its main figures to runs/signoff.csv"
 	@echo "make views         hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC"
 
 ci:
@@ -48,7 +49,7 @@ signoff-function:
 signoff: gds views signoff/mdu_power.toml
 	status=0; \
 	$(MAKE) antenna > $(LOGS)/antenna_strict.log 2>&1 & antenna=$$!; \
-	signoff run -j 8 --record signoff/mdu.toml || status=1; \
+	signoff run -j 8 signoff/mdu.toml || status=1; \
 	wait $$antenna || status=1; \
 	grep "^antenna-strict\|FAIL" $(LOGS)/antenna_strict.log; \
 	$(MAKE) clock || status=1; \
@@ -56,6 +57,11 @@ signoff: gds views signoff/mdu_power.toml
 	$(MAKE) check || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
+
+# After a change that moves the main figures, a run of its own writes them to runs/signoff.csv, which is committed;
+# every other run, CI's included, compares its figures with that file. CI may not record.
+record: gds views signoff/mdu_power.toml
+	signoff run -j 8 --record signoff/mdu.toml
 
 # The supply feed points follow the final layout's TopMetal1 straps.
 signoff/mdu_power.toml: $(FLOW_BUILD)/9_final.odb $(call content,scripts/power_sources.py)

@@ -33,6 +33,8 @@ for step in "${steps[@]}"; do
   fi
   printf "%s %-12s %5d s  %s\n" "$result" "$name" "$(( $(date +%s) - start ))" "$command"
   if [ $result = FAIL ]; then
+    # the verdicts and failed items first, then the end of the log
+    grep -E "^(FAIL|ERROR) |SIGNOFF (FAIL|ERROR|OPEN)|^ +(error|fail)|Error [0-9]" "build/ci/$name.log" | head -n 40
     tail -n 25 "build/ci/$name.log"
   fi
 done
