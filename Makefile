@@ -12,7 +12,7 @@ $(CONTENT)/%.sum: % FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE help ci model-check bench xcheck signoff-function signoff record views
+.PHONY: FORCE help ci model-check bench xcheck signoff-function signoff record drc-extra views
 FORCE:
 
 include flow/flow.mk
@@ -62,6 +62,14 @@ signoff: gds views signoff/mdu_power.toml
 # every other run, CI's included, compares its figures with that file. CI may not record.
 record: gds views signoff/mdu_power.toml
 	signoff run -j 8 --record signoff/mdu.toml
+
+# The kit's extra DRC rules, which the whole run leaves out at this size, in a run of their own on a copy of the
+# configuration that differs only in that switch.
+drc-extra: gds
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/mdu.toml > build/signoff/mdu_extra.toml
+	grep -q "^extra_rules = true" build/signoff/mdu_extra.toml
+	signoff run build/signoff/mdu_extra.toml --only drc --out build/signoff/drc_extra
 
 # The supply feed points follow the final layout's TopMetal1 straps.
 signoff/mdu_power.toml: $(FLOW_BUILD)/9_final.odb $(call content,scripts/power_sources.py)

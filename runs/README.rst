@@ -63,6 +63,15 @@ are ideal.
      - 0
      - 0
      - 892,705
+   * - r03e extra DRC rules
+     - 2fdec82 layout
+     - the kit's extra DRC rules alone (PASS, 0 markers)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
 
 Records
 -------
@@ -71,7 +80,8 @@ Records
 * r02 trial placement (r02_trial_placement.rst)
 * r03 first full pass to GDS and sign-off (r03_first_full_pass.rst, with the
   report excerpts r03a_signoff.txt, r03b_signoff.txt and r03c_signoff.txt,
-  and the release run r03d_release.txt)
+  and the release run r03d_release.txt); r03e the kit's extra DRC rules
+  (r03e_drc_extra.txt)
 
 From r03 on, setup and hold are the sign-off run's worst slack over every
 mode and corner (hold at the fast corner in shift mode), and area is the
