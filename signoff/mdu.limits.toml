@@ -80,3 +80,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_mb_cycles"
 max = 3457
+
+[[goal]]
+figure = "die_area_um2"
+max = 3042749
