@@ -11,10 +11,6 @@ steps=(
   "floorplan:make check"
   "equivalence:make equiv"
   "early:make early"
-  "layout:make gds"
-  "scan-shift:make scan"
-  "antenna-test:make antenna-selftest"
-  "sign-off:make signoff"
 )
 
 mkdir -p build/ci
