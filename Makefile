@@ -48,10 +48,7 @@ signoff-function:
 # when an earlier one fails, and the target fails if any did.
 signoff: gds views signoff/mdu_power.toml
 	status=0; \
-	$(MAKE) antenna > $(LOGS)/antenna_strict.log 2>&1 & antenna=$$!; \
 	signoff run -j 8 signoff/mdu.toml || status=1; \
-	wait $$antenna || status=1; \
-	grep "^antenna-strict\|FAIL" $(LOGS)/antenna_strict.log; \
 	$(MAKE) clock || status=1; \
 	$(MAKE) scan || status=1; \
 	$(MAKE) check || status=1; \

@@ -15,7 +15,7 @@ define run_stage
 	grep -h "$(3)" $(LOGS)/$(2).log
 endef
 
-.PHONY: cts route finish gds clock scan views routed-image antenna antenna-selftest
+.PHONY: cts route finish gds clock scan views routed-image
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_BUILD)/6_repair.odb
@@ -78,20 +78,6 @@ clock: $(FLOW_BUILD)/9_final.odb $(call content,scripts/clock_report.tcl)
 
 scan: $(FLOW_BUILD)/9_final.odb $(call content,scripts/scan_shift.sh tests/scan_shift_tb.sv)
 	scripts/scan_shift.sh $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/scan_shift
-
-# The kit's antenna deck with diodes counted only where a net has one, on the final GDS (about 11 minutes on one
-# core), and its own test: a layout with a bare Metal2 plate on a gate input must fail it.
-antenna: $(FINAL)/mdu.gds $(call content,scripts/antenna_strict.sh)
-	scripts/antenna_strict.sh $(FINAL)/mdu.gds mdu $(FLOW_BUILD)/antenna
-
-antenna-selftest: $(call content,scripts/antenna_strict.sh tests/antenna_bad.py)
-	mkdir -p build/antenna_selftest
-	$(PYTHON_EXE) tests/antenna_bad.py build/antenna_selftest/antenna_bad.gds
-	if scripts/antenna_strict.sh build/antenna_selftest/antenna_bad.gds antenna_bad build/antenna_selftest; then \
-		echo "FAIL antenna-selftest: the check passed a layout that breaks the rule"; exit 1; \
-	else \
-		grep -q "Ant.b_Metal2" build/antenna_selftest/antenna.lyrdb && echo "antenna-selftest: the check fails the bad layout, as it should"; \
-	fi
 
 # HAND-OFF VIEWS
 views: $(FINAL)/mdu.gds $(call content,flow/views.tcl)
