@@ -60,9 +60,87 @@ candidates is one 8-line sweep.
 The overhead covers three 16-read loads of the current-field cache, six
 dual-prime sweeps of 9 lines, the pipeline drain and the decision. ``LANES``
 may be 4 to 6. Each value is accepted by the architects and each extra lane
-buys throughput margin, so the count is set after the first synthesis to come
-nearest the planned 31,000 placed instances without adding logic that does
-not serve the function. The measured count is in the run records.
+buys throughput margin, so the count was set after the first synthesis to
+come nearest the statement of work's estimate of 31,000 placed instances
+without adding logic that does not serve the function. Four lanes, the
+lowest value, came nearest.
+
+Size
+----
+
+The statement of work estimated about 31,000 placed instances. The first
+synthesis (run r01) gave 42,187 cells at four lanes, and the routed block
+places 52,052 instances without fill (run r03c), so the planned size is
+corrected to the measured one: about 42,000 synthesized cells and 52,000
+placed instances. The specification's ceiling stays at 62,000 cells (its size
+check allows synthesized cells up to 1.5 times that), about 1.5 times the
+corrected size. The die area is held to the outline at RTL freeze, 2,064.00
+x 1,474.20 um (3,042,749 um2).
+
+The estimate was low for three reasons, all given in run r01:
+
+* Every register is kept under its own name, so that the sign-off check can
+  compare the netlist with the RTL register by register.
+* The kit has no flip-flop with an enable, so every enabled register costs a
+  multiplexer in front of its D input.
+* Dual-prime needs its own interpolation and averaging datapath, about 8,600
+  cells of mostly small adders.
+
+Layout then adds the port buffers, the clock tree, hold buffers and ties, about
+10,000 instances.
+
+Each unit was also synthesized alone with the project's settings but without
+timing constraints (run r04u, commit b0a11d9), which builds for area, so the
+units add up to a little less than the whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - loader
+     - 1,485
+     - 336
+   * - search sequencer
+     - 1,000
+     - 256
+   * - window store
+     - 1,546
+     - 832
+   * - current store and cache
+     - 2,407
+     - 1,230
+   * - alignment network
+     - 1,955
+     - 280
+   * - SAD lanes (4 x 1,489)
+     - 5,956
+     - 416
+   * - field-to-frame combiner
+     - 1,137
+     - 245
+   * - dual-prime refinement
+     - 8,596
+     - 1,143
+   * - search unit logic outside its sub-units
+     - 1,936
+     - 0
+   * - cost and trackers
+     - 12,200
+     - 1,767
+   * - decision and predictors
+     - 2,385
+     - 592
+   * - configuration and status (APB and core side)
+     - 545
+     - 221
+   * - sum of the units
+     - 41,148
+     - 7,318
+   * - whole block, timed (run r01)
+     - 42,187
+     - 7,321
 
 Units
 -----
@@ -387,11 +465,25 @@ needed, and no chain ends on a synchronizer's first stage.
 Late changes
 ------------
 
-Both changes are scripts on the routed database. The first adds a vector-bit
-count to each tracker (about 30 flops) and widens its compare. The second
-adds a sticky flop in the APB domain, set through the status report when a
-chosen vector lies on the window edge (``dx`` at -16 or 16, field ``dy`` at -4
-or 4, frame ``dy`` at -8 or 8) and cleared by an APB write. The base design
-keeps the chosen offsets in the record, leaves STATUS bit 19 free, keeps
-placement density under 55% around the trackers, the decision unit and the
-APB block, and leaves free sinks on the clock leaves there.
+Both changes are scripts on the routed database, each proved equivalent to
+its patched RTL and signed off again. The base design keeps the chosen
+offsets in the record, leaves STATUS bit 19 free, keeps placement density
+under 55% around the trackers, the decision unit and the APB block, and
+leaves free sinks on the clock leaves there. The review of these changes
+against the RTL (doc/design_review.rst, rows LC1 to LC4) reshaped both.
+
+* Change 1 (fewer vector bits on equal cost). Ties between lanes are settled
+  inside the tracker before its fold, so cost and then bits decide every
+  compare, of the lane selection and of the fold, in all five trackers. The
+  cost unit keeps each lane's field and frame bit count for one more stage
+  (48 flops), and the field and frame trackers carry it in the candidate id
+  (24 input flops and 6 held flops each). The same-parity tracker's id
+  already holds its bits, and the dual-prime tracker's three bits follow
+  from ``dmx`` and ``dmy``. The cost compare stays as it was, with an equality
+  and a bit compare beside it, one gate deep in front of the fold.
+* Change 2 (sticky boundary bit). The core sets a pending flop when a record
+  on the window boundary is taken at the port, copies it into the next status
+  report and clears it when that report loads. The report grows by one bit,
+  and a committed report with the bit sets STATUS bit 19, which is write one
+  to clear, a set winning over a clear on the same edge. Boundary and reset
+  windows are stated in the interface specification.
