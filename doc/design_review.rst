@@ -160,3 +160,67 @@ testbench (doc/verification.rst).
      - The specification lets such an access wait up to two cycles, with
        ``apb_pready`` low, and requires the wait while the logic is in reset.
      - bench run resets, APB access in the first cycle after the release
+
+Review of the late changes
+--------------------------
+
+The plan's section on late changes was reviewed against the RTL of the
+trackers, the cost unit, the decision unit and the APB block before any ECO
+work, by working the cases below through it. The interface specification and
+the model now settle each outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - LC1
+     - Change 1 widened only the fold, but a four-lane tracker first picks the
+       lowest lane on equal cost. With ``f_code`` 1, ``lambda`` 4 and zero hint
+       and predictors, top field at ``dy`` 0: lane 2 (``dx`` -2) has SAD 88
+       and 9 bits, lane 3 (``dx`` -1) SAD 100 and 6 bits, both cost 124.
+       Lane 2 wins the lane selection, and the candidate with fewer bits
+       never reaches the fold.
+     - high
+     - Cost and then bits decide every compare, of the lane selection and of
+       the fold, in all five trackers. The lanes' bit counts reach the
+       trackers in the candidate ids, since after its second stage the cost
+       pipeline kept only ``lambda`` times bits.
+     - ECO revision bench, directed tie case and ties in every tracker
+       against the patched model
+   * - LC2
+     - Reports run back to back, about every 37 ``clk`` cycles, and carry only
+       a sampled level. The held record's boundary state would repeat for a
+       whole macroblock and undo a clear within 0.3 us, and a one-cycle
+       decision pulse would reach only about one report in 37.
+     - high
+     - A pending flop on the core side, set by a boundary record taken at the
+       port, copied into the next report and cleared when it loads, staying
+       set if another boundary record comes in that cycle.
+     - ECO revision bench, boundary records at every offset of the report
+       period, a clear after each
+   * - LC3
+     - A clear can erase an event that software never read. A report commits
+       two edges after a STATUS read that returned 0, and the routine clear
+       lands after it. With the clear first, a commit on the clear's edge is
+       lost too.
+     - high
+     - Bit 19 is write one to clear, and a set wins over a clear on the same
+       edge. The specification states both outcomes and the window in which
+       an earlier record can still set the bit after a clear.
+     - ECO revision bench, clear and commit in one ``pclk`` cycle, and a clear
+       after a read of 0
+   * - LC4
+     - Each reset alone can lose or carry over an event in flight. ``rst_n``
+       after a boundary record is taken but before its report commits loses
+       it. ``presetn`` just after a boundary record can leave bit 19 at 1
+       about 300 ns after the release, where the reset table said that
+       ``presetn`` clears STATUS.
+     - medium
+     - The reset and shared-resource tables state both windows (128 ``clk``
+       cycles) and allow either outcome inside them.
+     - ECO revision bench, each reset alone in every cycle of its window

@@ -383,8 +383,13 @@ Trackers
 ~~~~~~~~
 
 Five trackers each keep the lowest valid cost seen in the macroblock and its
-candidate. A later candidate replaces the held one only with a strictly lower
-cost, so on equal cost the earlier one stays.
+candidate. In the base revision a later candidate replaces the held one only
+with a strictly lower cost, so on equal cost the earlier one stays. In the
+ECO revision a later candidate also replaces the held one when its cost is
+equal and its bits are fewer, so on equal cost the candidate with fewer bits
+is kept, and on equal cost and bits the earlier one. The same order decides
+between the lanes of one group, since a group's candidates also arrive in
+the order of evaluation.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +416,12 @@ cost, so on equal cost the earlier one stays.
 A same-parity candidate is valid when its frame candidate is inside the
 picture and its field-unit vector (``2(hx + dx)``, ``2(hy + k)``) is in
 range.
+
+The bits that break a tie in the ECO revision are those of the tracker's
+cost column: field bits with the field select bit for the two field
+trackers, frame bits for the frame tracker, the dual-prime base bits for the
+same-parity tracker, and ``b(dmx) + b(dmy)`` for the dual-prime tracker (its
+base bits are the same for all nine differentials).
 
 Dual-prime
 ~~~~~~~~~~
@@ -549,7 +560,62 @@ An access to an address outside the table ends with ``apb_pslverr`` and reads
      - 0
      - configuration update pending: set by a write to SEARCH or PICTURE, cleared when a transfer that started after the last such write completes
 
-Bits not listed read 0. Bit 19 of STATUS is kept free.
+Bits not listed read 0. In the base revision bit 19 of STATUS reads 0 and
+writes to STATUS are ignored. In the ECO revision it is the boundary bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x00C
+     - STATUS
+     - 19
+     - W1C
+     - 0
+     - boundary: set when a status report carries a boundary event; a write
+       with bit 19 high clears it, other bits of the write are ignored
+
+Window boundary
+---------------
+
+A record lies on the window boundary when its mode is frame, field or
+dual-prime and one of its offsets is at the end of the search range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - on the boundary when
+   * - frame
+     - ``off0x`` is -16 or 16, or ``off0y`` is -8 or 8
+   * - field
+     - ``off0x`` or ``off1x`` is -16 or 16, or ``off0y`` or ``off1y`` is -4
+       or 4
+   * - dual-prime
+     - the base offset ``off0x`` is -16 or 16, or ``off0y`` is -4 or 4
+   * - none
+     - never
+
+The rule reads the offsets from the hint, not the picture. Where a picture
+edge or the ``f_code`` range clips the search, a vector at the clipped end is
+not on the boundary unless its offset is also at the end of the window.
+
+In the ECO revision every record taken at the port (``dec_valid`` and
+``dec_ready`` high) that lies on the window boundary is a boundary event.
+The core holds one pending event flag. An event sets it, and the core copies
+it into the next status report when that report is loaded, clearing it in
+the same cycle unless another event arrives in that cycle. A report that
+carries the flag and commits on the APB side sets STATUS bit 19. The bit
+then stays set until software writes 1 to it. Reports run back to back, so
+a boundary event sets bit 19 within 128 ``clk`` cycles of the record being
+taken, unless a reset intervenes (see Resets). Software reads STATUS and, if
+bit 19 is set, writes it back with bit 19 high. An event that commits
+between that read and the write is merged into the one that was read.
 
 Configuration
 -------------
@@ -606,6 +672,16 @@ bypassed.
        macroblock 0
      - the first APB access is served; one that starts within two ``pclk``
        cycles of the release gets up to two wait states
+   * - boundary events (ECO revision)
+     - the pending flag is cleared; a boundary record taken less than 128
+       ``clk`` cycles before ``rst_n`` falls may set bit 19 or be lost (either
+       outcome is allowed); one taken earlier has set bit 19, which
+       ``rst_n`` does not clear
+     - bit 19 is cleared; a boundary record taken from 128 ``clk`` cycles
+       before ``presetn`` falls until its release may set bit 19 after the
+       release or be lost (either outcome is allowed); one taken earlier
+       set bit 19, which the reset then cleared; one taken after the release
+       sets it within 128 ``clk`` cycles
 
 The minimum lengths let the other domain see each reset: 60 ns of ``rst_n``
 keeps the core's out-of-reset level low for at least three ``pclk`` periods,
@@ -634,6 +710,14 @@ Shared resources
      - applied at the next picture start, not to that macroblock
    * - STATUS read and status commit in one cycle
      - the read returns either the old or the new report, never a mix
+   * - STATUS write with bit 19 high and a commit of a report with a
+       boundary event in one ``pclk`` cycle (ECO revision)
+     - bit 19 stays set: the set wins over the clear
+   * - boundary record taken less than 128 ``clk`` cycles before a STATUS
+       write that clears bit 19 (ECO revision)
+     - may set bit 19 again after the clear, or may have been merged into the
+       bit that the write cleared (either outcome is allowed); a record taken
+       after the write's access phase sets bit 19 within 128 ``clk`` cycles
    * - timing of records, readies and transfers
      - free; only order and content are specified
 
