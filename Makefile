@@ -17,6 +17,7 @@ FORCE:
 
 include flow/flow.mk
 include flow/backend.mk
+include eco/check.mk
 
 help:
 	@echo "make ci            the landing checks (model, bench and mutants, four-state, flow to placement, equivalence, early sign-off)"
@@ -25,6 +26,8 @@ help:
 	@echo "make place         synthesis, floorplan, scan, power grid and placement"
 	@echo "make record        the whole sign-off run, writing its main figures to runs/signoff.csv"
 	@echo "make views         hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC"
+	@echo "make eco1, eco2    each functional change as an ECO on the routed layout before it, to GDS"
+	@echo "make equiv-eco1    equivalence of change 1's final netlist with its RTL (equiv-eco2 for change 2)"
 
 ci:
 	scripts/ci.sh

@@ -1,0 +1,30 @@
+FLOW_BUILD ?= build/flow
+ECO1_BUILD ?= build/eco1/flow
+ECO2_BUILD ?= build/eco2/flow
+ECO_CHECK_DIR = build/eco_check
+ECO_MAX_MOVED = 520
+
+.PHONY: eco-check-selftest eco-check1 eco-check2
+
+# ECO CHECK
+# $(call eco_check,START_DEF,FINAL_DEF,FINAL_V) compares a final layout with the DEF of its start database and
+# keeps the report beside the final layout's logs.
+define eco_check
+	mkdir -p $(dir $(2))logs
+	python3 scripts/check_eco.py --start $(1) --final $(2) --netlist $(3) --max-moved $(ECO_MAX_MOVED) \
+		> $(dir $(2))logs/eco_check.log 2>&1; \
+		status=$$?; cat $(dir $(2))logs/eco_check.log; exit $$status
+endef
+
+eco-check1: $(FLOW_BUILD)/8_eco.odb $(ECO1_BUILD)/9_final.odb
+	$(call eco_check,$(FLOW_BUILD)/8_eco.def,$(ECO1_BUILD)/9_final.def,$(ECO1_BUILD)/9_final.v)
+
+eco-check2: $(ECO1_BUILD)/8_eco.odb $(ECO2_BUILD)/9_final.odb
+	$(call eco_check,$(ECO1_BUILD)/8_eco.def,$(ECO2_BUILD)/9_final.def,$(ECO2_BUILD)/9_final.v)
+
+# SELF-TEST
+# Bad copies of the base layout (a shifted VDD strap, a leaf with nine sinks, a flop cut out of chain 0, 600 moved
+# cells, a renamed clock buffer) must each fail, and the base against itself must pass.
+eco-check-selftest: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/9_final.odb
+	python3 tests/eco_check_bad.py --start $(FLOW_BUILD)/8_eco.def --final $(FLOW_BUILD)/9_final.def \
+		--netlist $(FLOW_BUILD)/9_final.v --out $(ECO_CHECK_DIR) --max-moved $(ECO_MAX_MOVED)

@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import LEF_FILES, Netlist, Report, read_def, read_lefs, read_settings, read_wires, section
+
+SUPPLY_NETS = ("VDD", "VSS")
+STRAP_LAYERS = {"Metal5", "TopMetal1"}
+REGIONS = {
+    "cost": lambda name: name.startswith("u_cost.") and not re.match(r"u_cost\.u_\w+_tracker\.", name),
+    "tracker": lambda name: re.match(r"u_cost\.u_\w+_tracker\.", name) is not None,
+    "decision": lambda name: name.startswith("u_decide."),
+    "APB": lambda name: name.startswith("u_apb."),
+}
+
+
+class InputError(Exception):
+    pass
+
+
+class Connections(Netlist):
+    """Hold fixing puts delay cells into the scan paths, so they are seen through like buffers."""
+
+    def is_repeater(self, inst):
+        return re.match(r"sg13g2_(buf|inv|dlygate)", self.master(inst)) is not None
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def is_fill(master):
+    return master.startswith("sg13g2_fill_")
+
+
+# READERS
+
+def read_layout(path):
+    """The DEF with escapes dropped from names, so that they match the netlist's, and its supply nets' raw text."""
+    design = read_def(path)
+    text = open(path).read()
+    for name, key in (("COMPONENTS", "components"), ("NETS", "nets")):
+        declared = re.search(rf"^{name} (\d+) ;", text, re.M)
+        if not declared or int(declared.group(1)) != len(design[key]):
+            raise InputError(f"{path}: {name} declares {declared.group(1) if declared else 'no'} entries, "
+                             f"{len(design[key])} read")
+    design["components"] = {plain(name): value for name, value in design["components"].items()}
+    design["nets"] = {plain(net): [(plain(inst), pin) for inst, pin in pins] for net, pins in design["nets"].items()}
+    design["pins"] = {name: (plain(value[0]),) + value[1:] for name, value in design["pins"].items()}
+    design["supply"] = dict(re.findall(r"^\s*- (\S+)(.*?);", section(text, "SPECIALNETS"), re.S | re.M))
+    return design
+
+
+def read_verilog(path, masters):
+    components, nets, pins = {}, defaultdict(list), {}
+    for statement in open(path).read().split(";"):
+        statement = statement.strip()
+        word = statement.split()[0] if statement else ""
+        if word in ("", "module", "endmodule", "wire"):
+            continue
+        if word in ("input", "output", "inout"):
+            found = re.fullmatch(r"\w+\s+(?:\[(\d+):(\d+)\]\s*)?([\w\s,]+)", statement)
+            if not found:
+                raise InputError(f"{path}: unparsed declaration '{statement[:60]}'")
+            for name in found.group(3).replace(",", " ").split():
+                bits = [name] if found.group(1) is None else [f"{name}[{bit}]" for bit in range(
+                    min(int(found.group(1)), int(found.group(2))), max(int(found.group(1)), int(found.group(2))) + 1)]
+                for bit in bits:
+                    pins[bit] = (bit, [], None, False)
+                    nets[bit].append(("PIN", bit))
+            continue
+        found = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)", statement, re.S)
+        connection = r"\.(\w+)\s*\(([^()]*)\)"
+        if not found or found.group(1) not in masters or re.sub(connection, "", found.group(3)).replace(",", "").strip():
+            raise InputError(f"{path}: unparsed statement '{' '.join(statement.split())[:80]}'")
+        inst = plain(found.group(2))
+        components[inst] = (found.group(1), None)
+        for pin, value in re.findall(connection, found.group(3)):
+            names = [plain(name.strip()) for name in value.strip().strip("{}").split(",") if name.strip()]
+            for index, net in enumerate(names):
+                nets[net].append((inst, pin if value.strip()[:1] != "{" else f"{pin}[{len(names) - 1 - index}]"))
+    return {"components": components, "nets": dict(nets), "pins": pins}
+
+
+# SUPPLY STRAPS
+
+def strap_shapes(report, design, via_layers, path):
+    vias = dict(via_layers)
+    vias.update(design["vias"])
+    shapes = {}
+    for net in SUPPLY_NETS:
+        body = design["supply"].get(net)
+        if body is None:
+            raise InputError(f"{path}: no special net {net}")
+        if re.search(r"\+ (RECT|POLYGON|VIA)\b", body):
+            raise InputError(f"{path}: {net} has shapes outside its routes, which this check does not read")
+        kept = Counter()
+        for part in re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\b|\bNEW\b", body)[1:]:
+            found = read_wires("+ ROUTED " + part)
+            if not found:
+                raise InputError(f"{path}: unparsed {net} route '{' '.join(part.split())[:60]}'")
+            for layer, box, via in found:
+                if via and via[0] not in vias:
+                    raise InputError(f"{path}: {net} uses the unknown via {via[0]}")
+                if (box and layer in STRAP_LAYERS) or (via and STRAP_LAYERS & set(vias[via[0]])):
+                    kept[(layer, box, via)] += 1
+        shapes[net] = kept
+    return shapes
+
+
+def check_straps(report, start, final, via_layers, paths):
+    before = strap_shapes(report, start, via_layers, paths[0])
+    after = strap_shapes(report, final, via_layers, paths[1])
+    for net in SUPPLY_NETS:
+        lost, added = before[net] - after[net], after[net] - before[net]
+        if not before[net]:
+            report.fault(f"{net} has no Metal5 or TopMetal1 shapes in the start")
+        if lost or added:
+            example = next(iter(lost or added))
+            report.fault(f"{net}: {sum(lost.values())} strap shapes gone and {sum(added.values())} new, "
+                         f"such as {example[0]} {example[1] or example[2]}")
+    report.note("Supply straps: " + ", ".join(f"{net} {sum(before[net].values())} shapes before and "
+                                              f"{sum(after[net].values())} after" for net in SUPPLY_NETS))
+
+
+# CLOCK LEAVES
+
+def clock_tree(netlist):
+    """Clock-tree cells and leaf nets with their loads, from the clk and pclk ports through buffers and gates."""
+    cells, leaves = set(), {}
+    stack = [netlist.ports.get(port) for port in ("clk", "pclk")]
+    while stack:
+        net = stack.pop()
+        if net is None:
+            continue
+        loads = [(inst, pin) for inst, pin in netlist.loads[net] if inst != "PIN"]
+        for inst, pin in loads:
+            master = netlist.master(inst)
+            if (netlist.is_repeater(inst) and pin == "A") or ("lgcp" in master and pin == "CLK"):
+                if inst not in cells:
+                    cells.add(inst)
+                    stack.append(netlist.pin_net.get((inst, "GCLK" if "lgcp" in master else "X"))
+                                 or netlist.output_net(inst))
+        if any(pin in ("CLK", "A_CLK") and ("sdf" in netlist.master(inst) or netlist.masters[netlist.master(inst)][3])
+               for inst, pin in loads):
+            leaves[net] = loads
+    return cells, leaves
+
+
+def free_sinks(leaves, limit):
+    free = {}
+    for region, member in REGIONS.items():
+        room = [limit - len(loads) for loads in leaves.values() if any(member(inst) for inst, pin in loads)]
+        free[region] = (len(room), sum(room))
+    return free
+
+
+def check_leaves(report, start_netlist, final_netlist, limit):
+    start_cells, start_leaves = clock_tree(start_netlist)
+    final_cells, final_leaves = clock_tree(final_netlist)
+    if not start_leaves or not final_leaves:
+        report.fault(f"{len(start_leaves)} clock leaves found in the start and {len(final_leaves)} in the final")
+        return
+    for net, loads in sorted(final_leaves.items()):
+        if len(loads) > limit:
+            report.fault(f"leaf {net} drives {len(loads)} sinks, over the limit of {limit}")
+    for inst in sorted(final_cells - start_cells):
+        report.fault(f"clock-tree cell {inst} is new")
+    for net in sorted(set(final_leaves) - set(start_leaves)):
+        report.fault(f"clock net {net} drives sinks but was no leaf in the start")
+    touched = sorted(net for net in set(start_leaves) | set(final_leaves)
+                     if set(start_leaves.get(net, [])) != set(final_leaves.get(net, [])))
+    report.note(f"Clock leaves: {len(final_leaves)} leaves, at most {max(map(len, final_leaves.values()))} sinks, "
+                f"{len(final_cells)} tree cells of which {len(final_cells - start_cells)} new, "
+                f"{len(start_cells - final_cells)} removed, {len(touched)} leaves touched")
+    for net in touched:
+        report.note(f"  {net}: {len(start_leaves.get(net, []))} sinks before, {len(final_leaves.get(net, []))} after")
+    before, after = free_sinks(start_leaves, limit), free_sinks(final_leaves, limit)
+    for region, (count, room) in after.items():
+        if not count:
+            report.fault(f"no clock leaf reaches the {region} region")
+    report.note("Free sinks: " + ", ".join(f"{region} {before[region][1]} before and {room} after on {count} leaves"
+                                           for region, (count, room) in after.items()))
+
+
+# SCAN CHAINS
+
+def trace_chains(netlist, count):
+    chains = {}
+    for index in range(count):
+        net, chain = netlist.ports.get(f"scan_in[{index}]"), []
+        while net is not None:
+            scan_pins, ports = netlist.reach(net)
+            if f"scan_out[{index}]" in ports:
+                chains[index] = chain
+                break
+            if len(scan_pins) != 1 or scan_pins[0] in chain:
+                break
+            chain.append(scan_pins[0])
+            net = netlist.pin_net.get((scan_pins[0], "Q"))
+    return chains
+
+
+def check_chains(report, start_netlist, final_netlist, start, settings):
+    clk_count = int(settings["clk_chains"])
+    count = clk_count + int(settings["pclk_chains"])
+    before, after = trace_chains(start_netlist, count), trace_chains(final_netlist, count)
+    flops = {name for name, (master, place) in final_netlist.design["components"].items()
+             if master.startswith("sg13g2_sdfrbpq_")}
+    new = {name for name in flops if name not in start["components"]}
+    placed = Counter(inst for chain in after.values() for inst in chain)
+    for index in range(count):
+        if index not in before:
+            report.fault(f"chain {index} cannot be traced in the start")
+        if index not in after:
+            report.fault(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] in the final")
+            continue
+        wanted = "clk" if index < clk_count else "pclk"
+        domains = {str(final_netlist.clock_root(inst)) for inst in after[index]}
+        if domains != {wanted}:
+            report.fault(f"chain {index} holds flops of {', '.join(sorted(domains))}, not only {wanted}")
+        added = len(new & set(after[index]))
+        if index in before and abs(len(after[index]) - len(before[index])) > added:
+            report.fault(f"chain {index} went from {len(before[index])} to {len(after[index])} flops with {added} new")
+    for name in sorted(flops - set(placed))[:10]:
+        report.fault(f"scan flop {name} is on no chain{' and is new' if name in new else ''}")
+    for name in sorted(name for name, times in placed.items() if times > 1):
+        report.fault(f"scan flop {name} is on {placed[name]} chains")
+    clk_new = len(new & {inst for index in range(clk_count) for inst in after.get(index, [])})
+    spreads = []
+    for chains in (before, after):
+        lengths = [len(chains[index]) for index in range(clk_count) if index in chains]
+        spreads.append(max(lengths) - min(lengths) if lengths else None)
+    if None not in spreads and spreads[1] > spreads[0] + clk_new:
+        report.fault(f"clk chain spread grew from {spreads[0]} to {spreads[1]} with {clk_new} new flops")
+    report.note(f"Scan chains: lengths {[len(before[i]) if i in before else None for i in range(count)]} before, "
+                f"{[len(after[i]) if i in after else None for i in range(count)]} after, {len(new)} new flops, "
+                f"{sum(placed.values())} of {len(flops)} scan flops on chains")
+
+
+# PLACEMENT
+
+def check_moved(report, start, final, limit):
+    cells = {name: place for name, (master, place) in start["components"].items() if not is_fill(master)}
+    if not cells:
+        report.fault("the start has no instances to compare")
+    removed = [name for name in cells if name not in final["components"]]
+    moved = [name for name, place in cells.items() if name in final["components"]
+             and final["components"][name][1] != place]
+    report.note(f"Moved start instances: {len(moved) + len(removed)} of {len(cells)} ({len(moved)} moved, "
+                f"{len(removed)} removed), limit {limit}")
+    if len(moved) + len(removed) > limit:
+        report.fault(f"{len(moved) + len(removed)} start instances moved or removed, over the limit of {limit}")
+
+
+def check_netlist(report, final, netlist):
+    layout = {name: master for name, (master, place) in final["components"].items() if not is_fill(master)}
+    cells = {name: master for name, (master, place) in netlist["components"].items()}
+    differ = sorted(name for name in set(layout) | set(cells) if layout.get(name) != cells.get(name))
+    report.note(f"Netlist: {len(cells)} instances, {len(differ)} differ from the final layout without fill")
+    if differ:
+        report.fault(f"the netlist and the final layout differ in {len(differ)} instances, such as {differ[0]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare an ECO's final mdu layout with its start database.")
+    parser.add_argument("--start", required=True, help="start DEF")
+    parser.add_argument("--final", required=True, help="final DEF")
+    parser.add_argument("--netlist", required=True, help="final netlist")
+    parser.add_argument("--max-moved", type=int, required=True)
+    parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        for path in [args.start, args.final, args.netlist, args.settings] + LEF_FILES:
+            if not os.path.isfile(path):
+                raise InputError(f"{path} is missing")
+        settings = read_settings(args.settings)
+        masters, via_layers = read_lefs(LEF_FILES)
+        start, final = read_layout(args.start), read_layout(args.final)
+        netlist = read_verilog(args.netlist, masters)
+
+        check_netlist(report, final, netlist)
+        check_straps(report, start, final, via_layers, (args.start, args.final))
+        start_netlist = Connections(start, masters)
+        check_leaves(report, start_netlist, Connections(final, masters), args.max_fanout)
+        check_chains(report, start_netlist, Connections(netlist, masters), start, settings)
+        check_moved(report, start, final, args.max_moved)
+    except (InputError, OSError) as error:
+        report.fault(f"cannot check: {error.__class__.__name__} {error}")
+
+    if report.faults:
+        print(f"check_eco: {len(report.faults)} faults")
+        return 1
+    print("check_eco: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
