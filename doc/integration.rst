@@ -64,3 +64,228 @@ Physical
   to the block's.
 * The north-east corner (a fifth of the width by a quarter of the height) is
   empty below TopMetal1 and holds the chip's process and temperature monitor.
+
+Views
+-----
+
+``make views`` writes the views of the base layout to ``build/flow/views``.
+A later revision of the layout gets its own with ``VIEWS_FROM`` set to its
+build folder (``make views VIEWS_FROM=build/eco2/flow``), and ``VIEWS_DIR``
+moves the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - made from
+   * - layout
+     - ``mdu.gds``
+     - the flow's GDS
+   * - abstract
+     - ``mdu.lef``
+     - the final database
+   * - timing model
+     - ``mdu_slow.lib``, ``mdu_typical.lib``, ``mdu_fast.lib``
+     - the final database, that corner's SPEF and the functional SDC view
+   * - netlist
+     - ``mdu.v``
+     - the final database, without fill cells
+   * - parasitics
+     - ``mdu_slow.spef``, ``mdu_typical.spef``, ``mdu_fast.spef``
+     - the flow's extraction
+   * - constraints
+     - ``mdu_func.sdc``, ``mdu_shift.sdc``, ``mdu_capture.sdc``
+     - the project's constraints, resolved on the final database
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC view is one self-contained file per mode. ``scripts/sdc_view.tcl``
+runs the mode's constraints in the layout tool on the final database, with
+all three corners loaded, and writes every timing command as it was run.
+Variables and sourced files are resolved, and the comments of the
+constraints are kept. The first line of each file says that it is generated
+and by what.
+
+The port budgets are plain numbers counted from the clock pin of one
+register (``-reference_pin``), the one nearest the clock's mean arrival at
+every corner. A comment above the budgets names it and gives the means. Its
+own arrival lies within 2 ps of the mean at each corner. The sign-off run
+chooses a register for each corner separately, and with the SPEF views its
+choices arrive 4 to 13 ps away from ours. The views also propagate the
+clocks, since the trees are routed.
+
+The views target reads every SDC view back at each corner in a fresh timer
+session (OpenSTA's ``sta``), which holds only the netlist, SPEF and SDC
+views and the kit's Liberty. The session starts in the views folder with
+the sign-off tool's installation hidden, so a view that sources a project
+file or the sign-off helper cannot pass. Any warning fails the target, an
+unmatched pin or port included. A view with a misspelled reference pin, one
+with a misspelled port and the former copy of the functional constraints
+each fail it.
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty view is written in a session that holds only its own corner,
+from the functional SDC view without driving cells on ``clk`` and
+``pclk``, which the chip's clock tree drives. Every arc starts at the
+block's pins. The input checks already contain the block's 5% derates, but
+the clock-to-output arcs do not, so the chip must time the block with the
+derates of the functional constraints. The model leaves out exceptions that
+end at a port, so ``scan_out`` has clock-to-output arcs although the
+functional constraints make those false paths.
+
+We compared the views with flat timing of the block (the netlist and the
+same corner's SPEF) in one chip-like setting: data pins driven by
+``sg13g2_buf_2``, clock pins undriven, 20 fF on every output, the 5%
+derates, no uncertainty, and input and output delays of zero against the
+clock at the block pin. Setup is how long before the clock edge the data
+must reach the pin (negative when it may come after the edge), and hold is
+how long after the edge it must stay. Each figure is the worst bit of its
+bus. The views agree with flat timing within 6 ps.
+
+.. list-table:: Arcs of the views of the run r04 layout against flat timing (ns)
+   :header-rows: 1
+
+   * - arc
+     - slow, view
+     - slow, flat
+     - typical, view
+     - typical, flat
+     - fast, view
+     - fast, flat
+   * - ``win_data`` setup to ``clk``
+     - -0.285
+     - -0.285
+     - -0.226
+     - -0.227
+     - -0.181
+     - -0.181
+   * - ``win_data`` hold to ``clk``
+     - 1.065
+     - 1.059
+     - 0.680
+     - 0.680
+     - 0.457
+     - 0.455
+   * - ``hint_data`` setup to ``clk``
+     - -0.508
+     - -0.509
+     - -0.333
+     - -0.334
+     - -0.244
+     - -0.245
+   * - ``apb_pwdata`` setup to ``pclk``
+     - 0.235
+     - 0.233
+     - 0.105
+     - 0.104
+     - 0.046
+     - 0.045
+   * - ``apb_pwdata`` hold to ``pclk``
+     - 0.113
+     - 0.114
+     - 0.091
+     - 0.092
+     - 0.079
+     - 0.079
+   * - ``clk`` to ``dec_data``
+     - 2.554
+     - 2.555
+     - 1.566
+     - 1.566
+     - 1.010
+     - 1.010
+   * - ``pclk`` to ``apb_prdata``
+     - 1.384
+     - 1.384
+     - 0.856
+     - 0.855
+     - 0.555
+     - 0.555
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF views are the flow's own extraction of the final layout, with the
+platform's nominal rules and the cut resistances of the kit's technology
+LEF. The slow and fast files are the typical one with its capacitance unit
+scaled by 1.12 and 0.88, so resistance is the same at every corner.
+
+Timed with the views, one corner a session, the worst slack at register
+data pins is lower than the sign-off run's setup and hold figures in every
+mode and corner, except fast hold in the func and capture modes, where both
+read 0.066 ns. Outputs and resets are left out of both.
+
+.. list-table:: Worst slack of the run r04 layout, views against the sign-off run r04 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, views
+     - setup, sign-off
+     - hold, views
+     - hold, sign-off
+   * - func
+     - slow
+     - 0.728
+     - 0.757
+     - 0.264
+     - 0.288
+   * - func
+     - typical
+     - 1.836
+     - 1.909
+     - 0.136
+     - 0.145
+   * - func
+     - fast
+     - 2.244
+     - 2.304
+     - 0.066
+     - 0.066
+   * - shift
+     - slow
+     - 6.079
+     - 6.093
+     - 0.165
+     - 0.224
+   * - shift
+     - typical
+     - 6.487
+     - 6.495
+     - 0.082
+     - 0.128
+   * - shift
+     - fast
+     - 6.727
+     - 6.733
+     - 0.031
+     - 0.066
+   * - capture
+     - slow
+     - 6.079
+     - 6.093
+     - 0.264
+     - 0.288
+   * - capture
+     - typical
+     - 6.487
+     - 6.495
+     - 0.136
+     - 0.145
+   * - capture
+     - fast
+     - 6.727
+     - 6.733
+     - 0.066
+     - 0.066
+
+The sign-off run extracts the layout again with its own rules, and its
+clock trees come out slower on the early side. In shift mode at slow, the
+scan inputs' reference register has an early arrival of 1.627 ns in the
+sign-off run and the view's one of 1.556 ns with the SPEF views, while the
+capturing register differs by 15 ps. That accounts for most of the 59 ps of hold
+that shift mode loses there with the views.

@@ -80,13 +80,38 @@ scan: $(FLOW_BUILD)/9_final.odb $(call content,scripts/scan_shift.sh tests/scan_
 	scripts/scan_shift.sh $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/scan_shift
 
 # HAND-OFF VIEWS
-views: $(FINAL)/mdu.gds $(call content,flow/views.tcl)
-	for corner in slow typical fast; do \
-		VIEW_CORNER=$$corner $(PNR_ENV) $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-			|| { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
+# VIEWS_FROM names the layout's build folder and VIEWS_DIR the folder that receives its views, so that a later
+# revision of the layout gets views of its own (make views VIEWS_FROM=build/eco2/flow).
+VIEWS_FROM = $(FLOW_BUILD)
+VIEWS_DIR = $(VIEWS_FROM)/views
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEW_CORNERS = slow typical fast
+
+# Each SDC view is read back at each corner in a fresh timer session, started inside the views folder with
+# /opt/signoff hidden, so that it can lean on neither a project file nor the sign-off helper.
+VIEW_READ = unshare --mount --map-root-user sh -c 'mount -t tmpfs -o ro none /opt/signoff && exec "$$@"' read \
+	sta -no_init -no_splash -threads 4 -exit $(CURDIR)/scripts/sdc_view.tcl
+
+views: $(VIEWS_FROM)/final/mdu.gds $(call content,flow/views.tcl scripts/sdc_view.tcl $(SDC_FILES))
+	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	rm -f $(VIEWS_DIR)/mdu.* $(VIEWS_DIR)/mdu_*
+	for mode in $(MODES); do \
+		STEP=write MODE=$$mode FLOW_BUILD=$(VIEWS_FROM) VIEW_SDC=$(VIEWS_DIR)/mdu_$$mode.sdc \
+			$(PNR_RUN) scripts/sdc_view.tcl > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 \
+			|| { tail -5 $(VIEWS_LOGS)/sdc_$$mode.log; exit 1; }; \
+		tail -1 $(VIEWS_LOGS)/sdc_$$mode.log; \
 	done
-	cp $(FINAL)/mdu.gds $(FLOW_BUILD)/views/
-	ls $(FLOW_BUILD)/views
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner FLOW_BUILD=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) \
+			$(PNR_RUN) flow/views.tcl > $(VIEWS_LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEWS_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(VIEWS_FROM)/final/mdu.gds $(VIEWS_DIR)/
+	logs=$(abspath $(VIEWS_LOGS)); cd $(VIEWS_DIR) && for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+		STEP=read MODE=$$mode CORNER=$$corner $(VIEW_READ) > $$logs/read_$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep -h "^SDC view" $$logs/read_$${mode}_$$corner.log || echo "SDC view $$mode at $$corner: no result"; \
+	done; done; [ -z "$$failed" ]
+	ls $(VIEWS_DIR)
 
 # PICTURES
 # The routed layout and its placement density; the router left no overflow, so no congestion map is drawn.

@@ -1,7 +1,6 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(FLOW_BUILD)
-set views $build/views
+set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set_thread_count 4
 file mkdir $views
@@ -16,23 +15,29 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_suffix.li
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_suffix.lib
 read_db $build/9_final.odb
 read_spef $build/9_final_$corner.spef
-set ::clock_tree_built 1
-read_sdc constraints/mdu_func.sdc
-set_propagated_clock [all_clocks]
+
+# FUNCTIONAL CONSTRAINTS
+# At the chip the clock tree drives clk and pclk, and the timing model must not count a driving cell there into its
+# arcs, so the driving cell of the constraints goes on the other inputs only.
+rename set_driving_cell set_driving_cell_on_all
+proc set_driving_cell {args} {
+    set data_inputs [all_inputs -no_clocks]
+    set ports [lmap port [lindex $args end] { if {$port ni $data_inputs} continue; set port }]
+    set_driving_cell_on_all {*}[lrange $args 0 end-1] $ports
+}
+read_sdc $views/mdu_func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_on_all set_driving_cell
 
 # TIMING VIEW
 write_timing_model -library_name mdu_$corner -cell_name mdu $views/mdu_$corner.lib
 
-# ABSTRACT, NETLIST, PARASITICS, CONSTRAINTS
+# ABSTRACT, NETLIST, PARASITICS
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/mdu.lef
-    write_verilog $views/mdu.v
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/mdu.v
     foreach spef_corner {slow typical fast} {
         file copy -force $build/9_final_$spef_corner.spef $views/mdu_$spef_corner.spef
     }
-    foreach mode {func shift capture} {
-        file copy -force constraints/mdu_$mode.sdc $views/mdu_$mode.sdc
-    }
-    file copy -force constraints/mdu_shared.sdc constraints/mdu_test_ports.sdc $views
 }
 puts "Views: $corner written"
