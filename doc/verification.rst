@@ -7,7 +7,8 @@ Top-level testbench
 The testbench ``tb/mdu_tb.sv`` (module ``mdu_tb``) holds one instance of
 ``mdu``, feeds it the cases in ``tests/cases/`` and compares every decision
 record with the record that the reference model wrote for that macroblock.
-It reads the cases with ``$readmemh`` from the repository root and checks the
+It reads the cases with ``$readmemh`` from ``tests/cases`` below the
+repository root, or from the folder that ``+cases`` names, and checks the
 length of every file before it starts.
 
 The three sources, the record sink and the APB master drive and sample on the
@@ -71,6 +72,9 @@ Test names given as arguments select runs. Logs go to ``build/bench/logs``.
    * - ``+watchdog_us=T``
      - 10000
      - simulated time after which a run fails
+   * - ``+cases=DIR``
+     - ``tests/cases``
+     - folder of the case files, relative to the repository root
 
 Test plan
 ---------
@@ -105,7 +109,10 @@ Test plan
        traffic. A core reset 0 to 4 pclk cycles after one write of SEARCH,
        and after writes of SEARCH and PICTURE, followed by macroblocks whose
        first hint has no ``picture_start``, so the core must already hold the
-       values that APB reads back.
+       values that APB reads back. Last, both resets with ``test_mode`` high:
+       the readies must be up one ``clk`` edge after ``rst_n`` rises, and an
+       access in the first ``pclk`` cycle after ``presetn`` rises must take no
+       wait state, because both synchronizers are bypassed.
      - DR2, resets
    * - ``cdc``
      - A core reset started in each of the 40 ``clk`` cycles from the start
@@ -132,7 +139,11 @@ Test plan
        between macroblocks and the writes land in those gaps.
      - DR6, DR15, registers
    * - ``edges``
-     - Case edges: picture boundaries, ``f_code`` limits, mode 3.
+     - Case edges: picture boundaries, ``f_code`` limits, mode 3. Then case
+       extremes with random source rates: hints of 100 pels with dual-prime
+       on, whose opposite spans lie wholly outside the window on both sides,
+       and frame and field records won at offset (-16, -4) after macroblocks
+       of random content.
      - DR14
    * - ``slices``
      - Case slices with random source rates and ``dec_ready``.
@@ -166,31 +177,273 @@ data or if no record arrives. The log is ``build/bench/xcheck.log``.
 Coverage and mutants
 --------------------
 
-The sign-off tool measures both on the RTL with all ten runs. At commit
-29aa206 coverage reached 99.6% of lines (964 of 968) and 99.2% of branches
-(385 of 388). The lines not reached are a branch of the sequencer's
-dual-prime sweep control and the reset synchronizer's bypass arm, which only
-``test_mode`` selects.
+The sign-off tool measures both on the RTL with all ten runs. The figures
+below come from its function checks (lock, design, bench, mutants and
+coverage), once with the bench as it stood at run r03c and once with the bench
+of this document.
 
-The mutant run caught 26 of 30 drawn over all modules and passed the control
-draw. Four survivors were read and judged to change no output that the
-specification defines, so no test can catch them:
+.. list-table::
+   :header-rows: 1
 
-* ``u_window.bottom_enable[1]`` stuck at 1 only adds reads of bank 1 bottom,
-  whose output register takes the macro's data only in the cycles it needs.
-* ``count == 3`` stuck at 0 in the logic of the status receiver's busy flag
-  leaves that flag set through the acknowledge phase, where the acknowledge
-  branch decides anyway.
-* ``low_gap[4]`` stuck at 1 in ``low_gap >= 0`` of a dual-prime span check
-  can only raise a negative value by 16, and a negative value with bit 4
-  clear is at most -17, so the sign never changes.
-* ``~phase`` stuck at 1 in the loader's view of the top field's reads only
-  makes fills wait during dual-prime, when both fields are read and fills
-  wait anyway.
+   * - figure
+     - bench of run r03c
+     - this bench
+   * - lines
+     - 964 of 968 (99.6%)
+     - 968 of 968 (100%)
+   * - branches
+     - 385 of 388 (99.2%)
+     - 388 of 388 (100%)
+   * - mutants over all modules
+     - 26 of 30
+     - 26 of 30
+   * - mutants in control logic
+     - 18 of 20
+     - 19 of 20
+   * - CPU time of all runs
+     - 10.1 s
+     - 12.5 s
+
+Two places were not reached at run r03c, and both are reached now:
+
+* Lines 300 to 303 of the sequencer clamp the first column of an opposite
+  span that starts left of window column -32 or at column 64 or beyond.
+  That takes dual-prime on a hint about 100 pels from zero, which needs an
+  ``f_code`` of 5 or more, and no case had one. Case extremes has two
+  such macroblocks, one for each field order, and each reaches both arms
+  because its two fields scale the base by 1 and by 3.
+* The bypass arm of the reset synchronizer is chosen by ``test_mode`` alone.
+  The resets run now applies both resets with ``test_mode`` high and checks
+  that the bypass acts, which reaches the arm in both instances. A copy of the
+  RTL without the bypass failed both checks.
+
+Two mutants of the first draw and one of the control draw were proved to
+change no output and were replaced. One more was set aside without a proof:
+
+* Mutant 22 holds the read enable of the hold memory high during its writes
+  (``~write`` stuck at 1 in the SRAM wrapper), so the macro also drives the
+  word being written onto its output. The combiner captures that output only
+  two cycles after a fetch, so the extra data reaches no output. The tool sets
+  aside, and replaces by another draw, a mutant whose only effect is on a
+  RAM's pins while it idles or on reads that no output uses.
+
+Six mutants survived at run r03c. Mutant 105 is now caught, and we judge that
+the other five change no output that the specification defines. We also ran
+the ten runs on the tool's mutated design with each of the five switched on,
+and every output port matched the design's at every ``clk`` and ``pclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutant
+     - outcome
+   * - 105: the line counter starts a macroblock at 1 instead of 0
+       (``mdu_sequencer.v`` line 230)
+     - Caught by the edges run. The first group of each macroblock (top field
+       against top field, ``dy`` -4, ``dx`` -16 to -13) then sums rows 1 to 7
+       only, on top of what the lanes last held, so only a record won there
+       shows it, and no case had one. Case extremes has a frame record won at
+       (-16, -8) and a field record whose top vector is at (-14, -4), each
+       after a macroblock of random content.
+   * - 6: read enable of bank 1 of the bottom field stuck at 1
+       (``mdu_window.v`` line 69)
+     - Survives. The bank is read in every cycle that does not write it. The
+       read registers take the macro's output in every cycle, and the
+       alignment network and the dual-prime shifter use it only in the cycle
+       that follows a real read of the bank. A bank outside the span keeps a
+       stale word in either design, and that word feeds only lanes beyond
+       column 32 or differentials that are invalid.
+   * - 8: the status receiver keeps its busy flag through the acknowledge
+       phase (``count == 3`` stuck at 0, ``mdu_handshake_receive.v`` line 56)
+     - Survives. Commit and acknowledge still come on time. The flag then
+       clears one ``pclk`` cycle after the acknowledge falls, unless the
+       synchronized request is already high again in that cycle, which would
+       stall the reports. The core raises its next request only after its own
+       synchronizer has seen the acknowledge fall, and the receiver's
+       synchronizer adds two ``pclk`` edges, so the request still reads low
+       there. A core reset drops the request early, but its 60 ns minimum
+       keeps the request low past that cycle too. Only a shorter ``rst_n``
+       pulse, which the specification does not allow, shows the mutant.
+   * - 19: bit 4 of ``low_gap`` stuck at 1 in ``low_gap >= 0`` of a
+       dual-prime span check (``mdu_dual_span.v`` line 21)
+     - Survives, though equivalent. The comparison with zero reads only the
+       sign bit, which the mutant leaves alone, but the tool did not prove
+       it.
+   * - 31: ``~phase`` stuck at 1 in the loader's view of the top field's
+       reads (``mdu_sequencer.v`` line 164)
+     - Survives. During the sweeps of the top field the top reference field
+       is read for the same-parity rows in all but four cycles of the 27, and
+       the mutant makes a fill of the top field wait in those four as well.
+       Only the cycle in which a window word is taken moves, and the
+       specification leaves the timing of readies free.
+   * - 93: lane 1's clock gate loses the enable of its first pipeline stage
+       (``mdu_lane.v`` line 41)
+     - Survives. The stage's enable matters only for a single row with no row
+       before or after it, and the sequencer sends rows in runs of eight, with
+       at most one idle cycle between runs during dual-prime.
 
 An earlier mutant, the APB reset synchronizer bypassed in functional mode,
 survived the first mutant run. The bench now requires a wait state for an
 access sampled while the APB logic is still in reset, and catches it.
+
+Late changes
+------------
+
+Each of the two late changes has a bench patch beside its RTL and model
+patches, ``eco/1_tie_bits/bench.patch`` and ``eco/2_boundary/bench.patch``.
+LC1 to LC4 below are the rows of the late-change review in the design review.
+``make eco1-src`` and ``make eco2-src`` (from ``eco/eco.mk``) copy ``rtl/``,
+``model/``, ``tb/``, ``tests/``, the bench script, ``design.json`` and the
+interface specification into ``build/ecoN/src``, apply the model, RTL and
+bench patches of changes 1 to N in that order, and stop if a hunk needs fuzz
+or an offset or fails. They then write ``build/ecoN/design.json``, whose
+paths name the copies and whose runs all get ``+cases`` for the copied cases,
+so that the sign-off run from the repository root takes the patched sources.
+A copy is redone only when a source or a patch changes. ``make eco1-bench``
+and ``make eco2-bench`` run each copy's bench from the copy's root. In both
+copies ``python3 model/test_model.py`` and ``python3 model/gen_cases.py
+--check`` pass, and the generator writes the new cases itself.
+
+Change 1: ties on bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ties run also runs case tie_bits. Each of its tests is a macroblock with
+``slice_start``, so the predictors are 0, after a random block at column 0 of
+a picture 2 macroblocks wide with ``f_code`` 1 and lambda 4. The windows are
+built for the purpose. Every line is constant along the line, so SADs do not
+change with ``dx``, and steps that start at chosen columns add chosen amounts
+to the offsets that reach them. Two candidates then meet at one cost, the
+earlier one with more bits, and the generator checks that the base rule
+(earlier candidate kept) gives another record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - tracker
+     - tie
+     - field of the record that shows it
+   * - top field (LC1)
+     - ``dy`` 0 against the top field, lane 2 (``dx`` -2, SAD 88, 9 bits)
+       and lane 3 (``dx`` -1, SAD 100, 6 bits), both 124
+     - ``off0x``, field mode
+   * - bottom field
+     - ``dy`` -1 against the bottom field, ``dx`` -1 (last lane of a group)
+       and 0 (first lane of the next)
+     - ``off1x``, field mode
+   * - frame and same parity
+     - ``fy`` 0, lanes 1 and 2 (``dx`` -3 and -2), with dual-prime on
+     - ``off0x``, frame mode, and ``dp_cost`` through the base
+   * - frame
+     - ``fy`` 0, ``dx`` -1 and 0 in neighbouring groups
+     - ``off0x``, frame mode
+   * - dual-prime
+     - base (0, 0) on fields with texture along the lines only, differentials
+       (0, -1) and (0, 0), both 20
+     - ``dmy``, dual-prime mode
+
+On the base RTL the change's bench fails the ties run on these five records
+and on no other (LC1 keeps ``dx`` -2), which a copy of the bench with a higher
+error limit showed. On the RTL of change 1 all ten runs pass.
+
+Change 2: boundary bit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every STATUS read of the bench now checks bit 19. The bench keeps each
+boundary record taken since bit 19 was last cleared, with its take time,
+deciding from the record itself whether it lies on the window boundary. A
+record must have set the bit once it is 128 ``clk`` cycles old. The outcome
+is free for a record taken while ``presetn`` is low or less than 128 cycles
+before a core reset, an APB reset or a clear falls, and an APB reset or a
+clear that comes later than that forgets the record. With no record kept the
+bit must read 0. All earlier runs keep their checks, now with this rule.
+Case boundary adds macroblocks on the boundary in every mode and off it
+(inside, at ``dx`` -5 where the picture ends, and with no valid candidate).
+Each is a picture of its own with the reset-value configuration, so the bench
+can queue them in any order and across an APB reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it covers
+   * - ``boundary_apb``
+     - LC3: after each of 20 boundary records, clears of bit 19 alternate
+       with STATUS reads back to back, so each clear takes effect at the edge
+       before the next read samples. The read that first shows the new count
+       places the report's commit. If it shows bit 19 set, the commit came at
+       its clear's own edge and the set won, and one commit in four lands
+       there. A commit after the last clear of a train must set the bit. Four
+       more trains follow records off the boundary. The run fails if no trial
+       put a clear and a commit in one cycle (5 of 20 did). Then LC4 for
+       ``presetn``: a record taken every ``clk`` cycle from 130 cycles before
+       ``presetn`` falls to 45 after, with the reset 40 ns long, each followed
+       by a read, a clear and a read. The 40 records after the release are
+       LC2: the receiver starts the reports again a fixed distance after the
+       release, and they meet every phase of the first report period (11 or
+       12 ``pclk`` cycles, 31 to 34 ``clk`` cycles), each setting bit 19
+       within 128 cycles. Four records off the boundary close the sweep.
+   * - ``boundary_core``
+     - LC4 for ``rst_n``: the core reset falls 0 to 129 ``clk`` cycles after a
+       boundary record is taken, then the core restarts, STATUS is read, bit
+       19 cleared and read again. Four records off the boundary close it.
+
+Each check was seen to fail on a copy of the RTL of change 2 with one line
+changed, or on the RTL of change 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - RTL
+     - first failures
+   * - the report carries the one-cycle event instead of the pending flag
+     - ``boundary_apb``: an event after the last clear lost, no clear and
+       commit in one cycle, bit 19 not set 128 cycles after a record taken
+       after the ``presetn`` release
+   * - the report carries whether the record on the port lies on the
+       boundary
+     - ``boundary_apb``: bit 19 still set after its clear
+   * - a clear wins over a commit in the same cycle
+     - ``boundary_apb``: no clear and commit in one cycle, and nothing else
+   * - the core reset clears bit 19
+     - ``boundary_core``: bit 19 clear after resets 128 and 129 cycles after
+       the record
+   * - the APB reset leaves bit 19 alone
+     - ``boundary_apb``: bit 19 set after resets 129 and 130 cycles after the
+       record
+   * - every record taken counts as a boundary event
+     - ``config``: bit 19 set with no boundary record
+   * - change 1, which has no bit 19
+     - ``workload``: bit 19 clear 128 cycles after a boundary record
+
+On the RTL of change 2 all twelve runs pass.
+
+Bench time
+~~~~~~~~~~
+
+The sign-off tool adds up the CPU time of all runs, which varies with the
+other jobs on the machine (the cdc run alone took 4.1 s in one run and 5.9 s
+in another). The figures below come from the sign-off tool's bench check of
+each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - runs
+     - CPU time of all runs
+   * - base
+     - 10
+     - 12.5 s
+   * - change 1
+     - 10
+     - 13.3 s
+   * - change 2
+     - 12
+     - 29.6 s
 
 Weaknesses
 ----------
@@ -209,3 +462,39 @@ Weaknesses
 * The sign-off run's comparison of the netlist with the RTL proves all but 29
   of its 25,301 compare points; the 29 (bits of the cost unit's base
   product) rest on 20,000 random cycles (run r03c).
+* Five mutants survive that we judge to change no output the specification
+  defines; the proof of that is the reasoning above and equal outputs in the
+  ten runs, not a formal proof.
+* The boundary sweeps take one record for each point, and inside the windows
+  of the resets and clears the specification allows either outcome, so the
+  checks there are that bit 19 clears and stays clear, that records off the
+  boundary never set it and that the reports go on. The definite checks sit
+  at the ends of the windows.
+* The check that a set wins over a clear in one cycle needs a commit to land
+  on a clear's edge, which happens in one trial in four (5 of 20 in the run).
+  A change of timing could leave none, and the run then fails rather than
+  passing unchecked.
+* LC2's phases are counted from the release of ``presetn``, after which the
+  receiver starts the reports again; this rests on the design's handshake,
+  which we measured at 11 or 12 ``pclk`` cycles a report.
+* The boundary checks read the interface specification in places it leaves
+  open. We propose these sentences for the ECO revision:
+
+  * Window boundary: "A report carries the record count and the pending flag
+    of one cycle, so the report that first counts a boundary record also
+    carries its event." The LC3 checks use the count to place the commit.
+  * Shared resources, STATUS write with bit 19 high: "A report that commits
+    at or after the edge that ends the write's access phase sets bit 19
+    again; one that commits earlier is cleared with it. Software that clears
+    bit 19 only after reading it as 1 loses no event." As written, a clear
+    after a read of 0 may lose an event whose report commits between the two
+    accesses, and the specification allows it.
+  * Resets, both columns: "may set bit 19 within 128 ``clk`` cycles after the
+    release, or be lost". No bound is given now, and the bench reads the bit
+    128 cycles after the later of the record and the release.
+  * Window boundary: "A STATUS read whose access starts 128 ``clk`` cycles or
+    more after a boundary record is taken returns bit 19 set, unless a reset
+    or a clear intervened." The text does not say which read must see it.
+  * Window boundary: "Reports follow each other every 11 or 12 ``pclk``
+    cycles." The report period is not given, so a test of every phase of it
+    cannot be derived from the specification alone.

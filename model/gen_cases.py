@@ -420,10 +420,38 @@ def ties():
     return case
 
 
+def extremes():
+    """Hints of 100 pels with dual-prime on, then records won at the window's first corner."""
+    case = Case("extremes", seed=1010)
+
+    # the scaled base puts every opposite span far outside the window, on either side
+    case.start_picture(Config(lambda_=4, f_code_h=5, f_code_v=3, width=10, height=2))
+    case.macroblock(frame_motion(103, 2), 100, 0, dual_prime=True, top_field_first=True)
+    case.macroblock(frame_motion(97, 1), 100, 0, dual_prime=True, top_field_first=False)
+    for decision in case.decisions:
+        case.require(decision.dp_evaluated and decision.dp_valid == 0,
+                     "dual-prime should be evaluated with no valid differential")
+
+    # random blocks leave large sums in the lanes before each corner macroblock
+    case.start_picture(Config(lambda_=2, f_code_h=3, f_code_v=2, width=2, height=3))
+    case.macroblock(random_block(), 0, 0)
+    case.macroblock(random_block(), 0, 0)
+    case.macroblock(random_block(), 0, 0)
+    corner_frame = case.macroblock(frame_motion(-16, -8), 0, 0)
+    case.macroblock(random_block(), 0, 0)
+    corner_field = case.macroblock(field_motion((0, -14, -4), (1, 3, 1)), 0, 0)
+
+    case.require((corner_frame.mode, corner_frame.off0x, corner_frame.off0y) == (FRAME, -16, -8),
+                 "frame should win at the corner")
+    case.require((corner_field.mode, corner_field.off0x, corner_field.off0y, corner_field.sel0)
+                 == (FIELD, -14, -4, 0), "the top field should win at the corner")
+    return case
+
+
 CASE_BUILDERS = (workload, backpressure, edges, slices,
                  lambda: dual_prime_case("dualprime_tff", 909, True),
                  lambda: dual_prime_case("dualprime_bff", 910, False),
-                 config_case, reset_a, reset_b, ties)
+                 config_case, reset_a, reset_b, ties, extremes)
 
 
 def generate(folder, quiet=False):

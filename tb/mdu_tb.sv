@@ -91,6 +91,7 @@ module mdu_tb;
 
   // SETTINGS
   string       test_name;
+  string       case_folder;
   int unsigned seed;
   real         clk_period_ns;
   real         pclk_period_ns;
@@ -190,7 +191,7 @@ module mdu_tb;
     string prefix;
     int    base;
     int    count;
-    prefix = {"tests/cases/", name};
+    prefix = {case_folder, "/", name};
     check_file({prefix, ".meta.hex"}, 3);
     $readmemh({prefix, ".meta.hex"}, meta_mem);
     count = int'(meta_mem[0]);
@@ -564,6 +565,7 @@ module mdu_tb;
   // APB MASTER
   bit          apb_lock;
   bit          apb_abort_ok;
+  bit          bypass;
   logic [15:0] shadow_search;
   logic [15:0] shadow_picture;
 
@@ -612,6 +614,10 @@ module mdu_tb;
       // waits up to two cycles, and one whose setup phase is sampled while the logic is still in reset must wait.
       allowed_waits = ($realtime - presetn_rise_ns < 2.0 * pclk_period_ns) ? 2 : 0;
       required_waits = ($realtime - presetn_rise_ns < pclk_period_ns) ? 1 : 0;
+      if (bypass) begin
+        allowed_waits = 0;
+        required_waits = 0;
+      end
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = request_write;
@@ -1124,6 +1130,42 @@ module mdu_tb;
     finish_case($sformatf("%s after %0d write(s) and a core reset %0d pclk later", name, writes, delay_pclk));
   endtask
 
+  // With test_mode high both reset synchronizers are bypassed. The readies are up at the first clk edge after
+  // rst_n rises, and an access in the first pclk cycle after presetn rises takes no wait state. Both releases
+  // come mid-cycle, away from the edges, because they act on the flops directly.
+  task automatic bypass_resets(input string name);
+    int index;
+    index = find_case(name);
+    @(negedge clk);
+    test_mode = 1'b1;
+    bypass = 1'b1;
+
+    apb_reset_aligned();
+    apb_reset_end(40.0, 1'b1);
+    check_apb_after_reset();
+    apply_config(case_cfg(index));
+
+    @(negedge clk);
+    #(pick(50, 300) / 100.0);
+    core_reset_begin();
+    queue_case(index, 2);
+    #60;
+    @(negedge clk);
+    #(pick(50, 300) / 100.0);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    if ({win_ready, cur_ready, hint_ready} !== 3'b111)
+      error($sformatf("test mode: win_ready %b cur_ready %b hint_ready %b one cycle after the core reset",
+                      win_ready, cur_ready, hint_ready));
+    finish_case({name, " in test mode"});
+    expect_status(2, "status in test mode");
+
+    @(negedge clk);
+    test_mode = 1'b0;
+    bypass = 1'b0;
+  endtask
+
   task automatic test_resets();
     set_rates(100, 100, 100);
     set_dec(DEC_RANDOM, 80);
@@ -1144,6 +1186,8 @@ module mdu_tb;
     reset_after_writes("reset_b", 2, 0, 2);
     reset_after_writes("reset_b", 1, 2, 1);
     reset_after_writes("reset_a", 2, 4, 1);
+
+    bypass_resets("reset_b");
   endtask
 
   // TEST: CDC
@@ -1388,6 +1432,8 @@ module mdu_tb;
     set_rates(100, 100, 100);
     set_dec(DEC_ALWAYS, 100);
     run_case("edges");
+    random_rates(60, 100);
+    run_case("extremes");
   endtask
 
   task automatic test_slices();
@@ -1426,10 +1472,12 @@ module mdu_tb;
   initial begin : main
     string needed[$];
     test_name = "workload";
+    case_folder = "tests/cases";
     clk_period_ns = 7.1428;
     pclk_period_ns = 20.0;
     watchdog_us = 10000.0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 0;
       for (int i = 0; i < test_name.len(); i++)
@@ -1488,6 +1536,7 @@ module mdu_tb;
     core_live = 1'b0;
     apb_lock = 1'b0;
     apb_abort_ok = 1'b0;
+    bypass = 1'b0;
     request_write = 1'b0;
     request_address = '0;
     request_wdata = '0;
@@ -1537,7 +1586,7 @@ module mdu_tb;
       "resets":       needed = '{"reset_a", "reset_b"};
       "cdc":          needed = '{"reset_a", "reset_b", "workload"};
       "config":       needed = '{"config"};
-      "edges":        needed = '{"edges"};
+      "edges":        needed = '{"edges", "extremes"};
       "slices":       needed = '{"slices"};
       "dualprime":    needed = '{"dualprime_tff", "dualprime_bff"};
       "ties":         needed = '{"ties"};
