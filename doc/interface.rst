@@ -609,13 +609,20 @@ In the ECO revision every record taken at the port (``dec_valid`` and
 ``dec_ready`` high) that lies on the window boundary is a boundary event.
 The core holds one pending event flag. An event sets it, and the core copies
 it into the next status report when that report is loaded, clearing it in
-the same cycle unless another event arrives in that cycle. A report that
-carries the flag and commits on the APB side sets STATUS bit 19. The bit
-then stays set until software writes 1 to it. Reports run back to back, so
-a boundary event sets bit 19 within 128 ``clk`` cycles of the record being
-taken, unless a reset intervenes (see Resets). Software reads STATUS and, if
-bit 19 is set, writes it back with bit 19 high. An event that commits
-between that read and the write is merged into the one that was read.
+the same cycle unless another event arrives in that cycle. The report that
+first counts a record in bits 15 to 0 therefore also carries its event. A
+report that carries the flag and commits on the APB side sets STATUS bit 19.
+The bit then stays set until software writes 1 to it. A write with bit 19
+low leaves it as it is.
+
+Reports run back to back, and one takes about 12 ``pclk`` cycles from load
+to commit at the stated clock rates. A STATUS read whose access phase starts
+128 ``clk`` cycles or more after a boundary record was taken returns bit 19
+set, unless a reset or a clear came in between (see Resets and Shared
+resources). Software reads STATUS and, only if bit 19 is set, writes it back
+with bit 19 high. An event that commits between that read and the write is
+merged into the one that was read. A routine clear after a read of 0 writes
+bit 19 low and so cannot lose an event.
 
 Configuration
 -------------
@@ -681,7 +688,8 @@ bypassed.
        before ``presetn`` falls until its release may set bit 19 after the
        release or be lost (either outcome is allowed); one taken earlier
        set bit 19, which the reset then cleared; one taken after the release
-       sets it within 128 ``clk`` cycles
+       sets it within 128 ``clk`` cycles; a record caught in the window sets
+       bit 19, if at all, within 128 ``clk`` cycles of the release
 
 The minimum lengths let the other domain see each reset: 60 ns of ``rst_n``
 keeps the core's out-of-reset level low for at least three ``pclk`` periods,
