@@ -1,0 +1,61 @@
+.PHONY: eco1-src eco2-src eco1-bench eco2-bench
+
+# ECO SOURCES
+# build/ecoN/src holds copies of the sources with the model, RTL and bench patches of changes 1 to N applied in
+# that order, and build/ecoN/design.json names the copies, so that the sign-off run from the repository root
+# takes the patched sources and cases. A copy is redone when a source or a patch changes.
+ECO_SOURCES = $(sort $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*') \
+	scripts/run_bench.sh design.json doc/interface.rst)
+ECO_PATCHES_1 = eco/1_tie_bits/model.patch eco/1_tie_bits/rtl.patch eco/1_tie_bits/bench.patch
+ECO_PATCHES_2 = $(ECO_PATCHES_1) eco/2_boundary/model.patch eco/2_boundary/rtl.patch eco/2_boundary/bench.patch
+
+# Paths of the copy's design.json made relative to the repository root, and every run given the copy's cases.
+ECO_DESIGN_JSON = import json, sys; \
+	root = sys.argv[1]; src = root + "/src/"; design = json.load(open(src + "design.json")); \
+	bench = design["bench"]; \
+	design["files"] = [src + name for name in design["files"]]; \
+	bench["files"] = [src + name for name in bench["files"]]; \
+	bench["data"] = [src + name for name in bench["data"]]; \
+	bench["plusargs"] = [runs + " +cases=" + src + "tests/cases" for runs in bench["plusargs"]]; \
+	design["spec"] = src + design["spec"]; \
+	design["model"] = src + design["model"]; \
+	json.dump(design, open(root + "/design.json", "w"), indent=2)
+
+# A patch applies cleanly when every hunk fits where it says, with no fuzz and no offset.
+define eco_copy
+	rm -rf $(1)/src $(1)/design.json
+	mkdir -p $(1)/src/scripts $(1)/src/doc
+	cp -r rtl model tb tests design.json $(1)/src/
+	cp scripts/run_bench.sh $(1)/src/scripts/
+	cp doc/interface.rst $(1)/src/doc/
+	for patch in $(2); do \
+		output=$$(patch -d $(1)/src -p1 -F0 -N -r - --no-backup-if-mismatch < $$patch 2>&1); \
+		if [ $$? -ne 0 ] || echo "$$output" | grep -q -i "offset\|fuzz\|failed"; then \
+			echo "$$output"; echo "$$patch does not apply cleanly"; exit 1; \
+		fi; \
+	done
+	python3 -c '$(ECO_DESIGN_JSON)' $(1)
+endef
+
+eco1-src: build/eco1/design.json
+
+eco2-src: build/eco2/design.json
+
+build/eco1/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_1))
+	$(call eco_copy,build/eco1,$(ECO_PATCHES_1))
+
+build/eco2/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_2))
+	$(call eco_copy,build/eco2,$(ECO_PATCHES_2))
+
+# Synthesis of a change starts from its copied RTL.
+build/eco1/src/rtl/mdu.v: build/eco1/design.json ;
+
+build/eco2/src/rtl/mdu.v: build/eco2/design.json ;
+
+# ECO BENCH
+# Each copy runs its own bench script from its own root, so its logs go to build/ecoN/src/build/bench.
+eco1-bench: build/eco1/design.json
+	build/eco1/src/scripts/run_bench.sh
+
+eco2-bench: build/eco2/design.json
+	build/eco2/src/scripts/run_bench.sh
