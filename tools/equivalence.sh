@@ -3,6 +3,11 @@ set -euo pipefail
 build=$1
 lanes=$2
 shift 2
+netlist=$build/4_place.v
+if [ "${1:-}" = "--netlist" ]; then
+    netlist=$2
+    shift 2
+fi
 root=$(pwd)
 kit=$(realpath "$PDK_ROOT/ihp-sg13g2/libs.ref")
 libraries=(
@@ -30,7 +35,7 @@ for library in "${libraries[@]}"; do
 done
 gatesyn ref --top mdu -G "LANES=$lanes" "${library_words[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
-python3 - "$build/4_place.v" "$work/in/net.v" <<'PYTHON'
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"\n\s*scan_out,", "", text, count=1)
