@@ -70,7 +70,7 @@ Views
 
 ``make views`` writes the views of the base layout to ``build/flow/views``.
 A later revision of the layout gets its own with ``VIEWS_FROM`` set to its
-build folder (``make views VIEWS_FROM=build/eco2/flow``), and ``VIEWS_DIR``
+build folder (``make layout-views VIEWS_FROM=build/eco2/flow``), and ``VIEWS_DIR``
 moves the output.
 
 .. list-table::

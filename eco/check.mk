@@ -28,3 +28,29 @@ eco-check2: $(ECO1_BUILD)/8_eco.odb $(ECO2_BUILD)/9_final.odb
 eco-check-selftest: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/9_final.odb
 	python3 tests/eco_check_bad.py --start $(FLOW_BUILD)/8_eco.def --final $(FLOW_BUILD)/9_final.def \
 		--netlist $(FLOW_BUILD)/9_final.v --out $(ECO_CHECK_DIR) --max-moved $(ECO_MAX_MOVED)
+
+# OWN SIGN-OFF SCRIPTS ON THE CHANGED LAYOUTS
+# The clock report, the scan shift through every chain, the ECO check against the start and the four-state check
+# of the patched RTL, each for one change; every part runs and the target fails if any did.
+define eco_own
+	status=0; \
+	$(MAKE) --no-print-directory eco-clock$(1) || status=1; \
+	scripts/scan_shift.sh build/eco$(1)/flow/9_final.v build/eco$(1)/flow/scan_shift || status=1; \
+	$(MAKE) --no-print-directory eco-check$(1) || status=1; \
+	scripts/xcheck.sh build/eco$(1)/src/rtl build/eco$(1)/xcheck || status=1; \
+	exit $$status
+endef
+
+.PHONY: eco-own1 eco-own2 eco-clock1 eco-clock2
+
+eco-clock1: $(ECO1_BUILD)/9_final.odb
+	$(call clock_report,$(ECO1_BUILD))
+
+eco-clock2: $(ECO2_BUILD)/9_final.odb
+	$(call clock_report,$(ECO2_BUILD))
+
+eco-own1: $(ECO1_BUILD)/9_final.odb eco1-src
+	$(call eco_own,1)
+
+eco-own2: $(ECO2_BUILD)/9_final.odb eco2-src
+	$(call eco_own,2)

@@ -15,7 +15,7 @@ define run_stage
 	grep -h "$(3)" $(LOGS)/$(2).log
 endef
 
-.PHONY: cts route finish gds clock scan views routed-image
+.PHONY: cts route finish gds clock scan layout-views routed-image
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_BUILD)/6_repair.odb
@@ -62,26 +62,32 @@ $(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb $(call content,scripts/gds_merge.py)
 # Each mode's clock figures land in one text file that the run records quote. The clock report reads the kit's
 # technology LEF, which calls the TopVia1 via rule viaTop1Array where the platform's LEF, and so the layout, says
 # viagen56, so the report reads a copy of the DEF with the kit's name for it.
-clock: $(FLOW_BUILD)/9_final.odb $(call content,scripts/clock_report.tcl)
-	rm -f $(FINAL)/clock_*.txt
-	mkdir -p $(FINAL) $(LOGS)
-	sed 's/+ VIARULE viagen56 /+ VIARULE viaTop1Array /' $(FLOW_BUILD)/9_final.def > $(FINAL)/9_final_kit_vias.def
+# $(call clock_report,BUILD) reports on the final layout in folder BUILD.
+define clock_report
+	rm -f $(1)/final/clock_*.txt
+	mkdir -p $(1)/final $(1)/logs
+	sed 's/+ VIARULE viagen56 /+ VIARULE viaTop1Array /' $(1)/9_final.def > $(1)/final/9_final_kit_vias.def
 	for mode in $(MODES); do \
-		MODE=$$mode DEF=$(FINAL)/9_final_kit_vias.def SPEF_PREFIX=$(FLOW_BUILD)/9_final REPORT=$(FINAL)/clock_$$mode.txt \
-			openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_$$mode.log 2>&1; \
+		MODE=$$mode DEF=$(1)/final/9_final_kit_vias.def SPEF_PREFIX=$(1)/9_final REPORT=$(1)/final/clock_$$mode.txt \
+			openroad -no_init -exit scripts/clock_report.tcl > $(1)/logs/clock_$$mode.log 2>&1; \
 		status=$$?; \
-		cat $(FINAL)/clock_$$mode.txt >> $(FINAL)/clock_report.txt 2>/dev/null || echo "$$mode: no report" >> $(FINAL)/clock_report.txt; \
+		cat $(1)/final/clock_$$mode.txt >> $(1)/final/clock_report.txt 2>/dev/null \
+			|| echo "$$mode: no report" >> $(1)/final/clock_report.txt; \
 		[ $$status -eq 0 ] || failed="$$failed $$mode"; \
 	done; \
-	cat $(FINAL)/clock_report.txt; \
+	cat $(1)/final/clock_report.txt; \
 	[ -z "$$failed" ] || { echo "clock report failed in:$$failed"; exit 1; }
+endef
+
+clock: $(FLOW_BUILD)/9_final.odb $(call content,scripts/clock_report.tcl)
+	$(call clock_report,$(FLOW_BUILD))
 
 scan: $(FLOW_BUILD)/9_final.odb $(call content,scripts/scan_shift.sh tests/scan_shift_tb.sv)
 	scripts/scan_shift.sh $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/scan_shift
 
 # HAND-OFF VIEWS
 # VIEWS_FROM names the layout's build folder and VIEWS_DIR the folder that receives its views, so that a later
-# revision of the layout gets views of its own (make views VIEWS_FROM=build/eco2/flow).
+# revision of the layout gets views of its own (make layout-views VIEWS_FROM=build/eco2/flow).
 VIEWS_FROM = $(FLOW_BUILD)
 VIEWS_DIR = $(VIEWS_FROM)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
@@ -92,7 +98,7 @@ VIEW_CORNERS = slow typical fast
 VIEW_READ = unshare --mount --map-root-user sh -c 'mount -t tmpfs -o ro none /opt/signoff && exec "$$@"' read \
 	sta -no_init -no_splash -threads 4 -exit $(CURDIR)/scripts/sdc_view.tcl
 
-views: $(VIEWS_FROM)/final/mdu.gds $(call content,flow/views.tcl scripts/sdc_view.tcl $(SDC_FILES))
+layout-views: $(VIEWS_FROM)/final/mdu.gds $(call content,flow/views.tcl scripts/sdc_view.tcl $(SDC_FILES))
 	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	rm -f $(VIEWS_DIR)/mdu.* $(VIEWS_DIR)/mdu_*
 	for mode in $(MODES); do \

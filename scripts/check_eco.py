@@ -255,6 +255,20 @@ def check_moved(report, start, final, limit):
                 f"{len(removed)} removed), limit {limit}")
     if len(moved) + len(removed) > limit:
         report.fault(f"{len(moved) + len(removed)} start instances moved or removed, over the limit of {limit}")
+    return sorted(removed + moved)
+
+
+# The names that the sign-off run's frozen table must let pass: start cells removed or moved, and new flops.
+def write_exceptions(path, changed, start, final):
+    flops = sorted(name for name, (master, place) in final["components"].items()
+                   if name not in start["components"] and master.startswith("sg13g2_sdf"))
+    with open(path, "w") as file:
+        file.write(f"# {len(changed)} start cells removed or moved and {len(flops)} new flops, written by "
+                   "scripts/check_eco.py --exceptions\n")
+        file.write("except = [\n")
+        for name in changed + flops:
+            file.write(f'    "{name}",\n')
+        file.write("]\n")
 
 
 def check_netlist(report, final, netlist):
@@ -274,6 +288,7 @@ def main():
     parser.add_argument("--max-moved", type=int, required=True)
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--exceptions", help="write the names for the frozen table's except list to this file")
     args = parser.parse_args()
 
     report = Report()
@@ -291,7 +306,9 @@ def main():
         start_netlist = Connections(start, masters)
         check_leaves(report, start_netlist, Connections(final, masters), args.max_fanout)
         check_chains(report, start_netlist, Connections(netlist, masters), start, settings)
-        check_moved(report, start, final, args.max_moved)
+        changed = check_moved(report, start, final, args.max_moved)
+        if args.exceptions:
+            write_exceptions(args.exceptions, changed, start, final)
     except (InputError, OSError) as error:
         report.fault(f"cannot check: {error.__class__.__name__} {error}")
 

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 steps=(
   "model:make model-check"
   "function:make signoff-function"
+  "eco-function:make signoff-function-eco"
   "four-state:make xcheck"
   "synthesis:make synth"
   "placement:make place"

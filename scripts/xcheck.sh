@@ -2,7 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+# The RTL folder may be given, for the patched copies of the late changes.
+rtl=${1:-rtl}
+out=${2:-build/bench}
 log=$out/xcheck.log
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sim_run=$(sed -n 's/^SIM_RUN *= *//p' tools/tools.mk)
@@ -15,7 +17,7 @@ if [ -z "$sim_run" ]; then
   exit 1
 fi
 timeout 600 $sim_run -timescale 1ns/1ps +define+FUNCTIONAL -top mdu_xcheck_tb \
-  rtl/*.v tb/cells/*.v \
+  "$rtl"/*.v tb/cells/*.v \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
