@@ -30,10 +30,12 @@ eco-check-selftest: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/9_final.odb
 		--netlist $(FLOW_BUILD)/9_final.v --out $(ECO_CHECK_DIR) --max-moved $(ECO_MAX_MOVED)
 
 # OWN SIGN-OFF SCRIPTS ON THE CHANGED LAYOUTS
-# The clock report, the scan shift through every chain, the ECO check against the start and the four-state check
-# of the patched RTL, each for one change; every part runs and the target fails if any did.
+# The equivalence of the final netlist with the patched RTL, the clock report, the scan shift through every chain,
+# the ECO check against the start and the four-state check of the patched RTL, each for one change; every part
+# runs and the target fails if any did.
 define eco_own
 	status=0; \
+	$(MAKE) --no-print-directory equiv-eco$(1) || status=1; \
 	$(MAKE) --no-print-directory eco-clock$(1) || status=1; \
 	scripts/scan_shift.sh build/eco$(1)/flow/9_final.v build/eco$(1)/flow/scan_shift || status=1; \
 	$(MAKE) --no-print-directory eco-check$(1) || status=1; \
