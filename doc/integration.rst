@@ -5,6 +5,41 @@ The unit is one hard block, ``mdu``, delivered as GDS, LEF, Liberty for the
 slow, typical and fast corners, the final netlist, SPEF and the SDC of each
 mode. This note says what the chip level has to provide.
 
+Revisions
+---------
+
+Two revisions share one layout except for the cells of the two late changes.
+The base revision is the first stepping. The ECO revision is the base with
+change 1 and then change 2 made as scripts on the routed database, for the
+second stepping. Both have the same ports, pins, outline, power grid, SRAM
+placement and clock tree, so one set of chip-level connections serves both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - base revision
+     - ECO revision
+   * - tie rule of the trackers
+     - on equal cost the earlier candidate
+     - on equal cost the candidate with fewer vector bits, then the earlier
+   * - STATUS bit 19
+     - reads 0, writes to STATUS are ignored
+     - boundary bit, write one to clear (interface specification, Window
+       boundary)
+   * - ID register
+     - 0x4D445501
+     - 0x4D445501, unchanged, since a change of the ID would be a third
+       change; software learns the stepping from the chip's own
+       identification
+   * - views
+     - ``build/flow/views``
+     - ``build/eco2/flow/views``
+
+Records, ports, timing budgets and every other register are the same. A
+program whose trackers never see equal costs gets the same records from both
+revisions.
+
 Clocks and resets
 -----------------
 
@@ -64,6 +99,11 @@ Physical
   to the block's.
 * The north-east corner (a fifth of the width by a quarter of the height) is
   empty below TopMetal1 and holds the chip's process and temperature monitor.
+  The block's TopMetal1 straps cross it, so the monitor's own wiring must stay
+  on Metal1 to Metal5 inside the corner, or use TopMetal2.
+* The chip connects VDD and VSS from its TopMetal2 grid down to the block's
+  TopMetal1 straps with TopVia2, at least at the feed points above. The block
+  has no TopMetal2 of its own.
 
 Views
 -----
