@@ -159,6 +159,10 @@ It took 11 minutes on one core. Its own test (``make antenna-selftest``) puts
 a 60 x 60 um Metal2 plate on an inverter's input and sees it fail with
 Ant.b markers on Metal2 and above.
 
+This check and its test were removed after r03 (commit 4b8b52d): antennas are
+a check of the sign-off command, and a home-made copy of one is out of scope.
+Antennas are judged by the sign-off run alone from then on.
+
 Not run, or left out
 --------------------
 
