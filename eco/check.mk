@@ -45,9 +45,11 @@ endef
 
 .PHONY: eco-own1 eco-own2 eco-clock1 eco-clock2
 
+eco-clock1: export REGION_LEAF_LIMIT = 8
 eco-clock1: $(ECO1_BUILD)/9_final.odb
 	$(call clock_report,$(ECO1_BUILD))
 
+eco-clock2: export REGION_LEAF_LIMIT = 8
 eco-clock2: $(ECO2_BUILD)/9_final.odb
 	$(call clock_report,$(ECO2_BUILD))
 

@@ -62,7 +62,7 @@ $(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb $(call content,scripts/gds_merge.py)
 # Each mode's clock figures land in one text file that the run records quote. The clock report reads the kit's
 # technology LEF, which calls the TopVia1 via rule viaTop1Array where the platform's LEF, and so the layout, says
 # viagen56, so the report reads a copy of the DEF with the kit's name for it.
-# $(call clock_report,BUILD) reports on the final layout in folder BUILD.
+# $(call clock_report,BUILD) reports on the final layout in folder BUILD; the caller may set REGION_LEAF_LIMIT.
 define clock_report
 	rm -f $(1)/final/clock_*.txt
 	mkdir -p $(1)/final $(1)/logs
