@@ -58,3 +58,17 @@ eco-own1: $(ECO1_BUILD)/9_final.odb eco1-src
 
 eco-own2: $(ECO2_BUILD)/9_final.odb eco2-src
 	$(call eco_own,2)
+
+# PICTURES
+# The routed ECO revision, and its cells that the base lacks beside the macros, for the run records.
+.PHONY: eco-image
+eco-image: $(ECO2_BUILD)/9_final.odb $(FLOW_BUILD)/8_eco.odb
+	mkdir -p $(ECO2_BUILD)/images
+	python3 scripts/eco_cells_def.py --start $(FLOW_BUILD)/8_eco.def --final $(ECO2_BUILD)/9_final.def \
+		--out $(ECO2_BUILD)/images/eco_cells.def
+	for def in $(ECO2_BUILD)/9_final.def $(ECO2_BUILD)/images/eco_cells.def; do \
+		QT_QPA_PLATFORM=offscreen DEF=$$def IMAGE_DIR=$(ECO2_BUILD)/images \
+			openroad -no_init -exit scripts/layout_image.tcl > $(ECO2_BUILD)/logs/image.log 2>&1 \
+			|| { tail -5 $(ECO2_BUILD)/logs/image.log; exit 1; }; \
+	done
+	ls $(ECO2_BUILD)/images
