@@ -13,3 +13,33 @@ mdu,setup_slack_ns,0.757079
 mdu,synth_cells,42176
 mdu,timed_endpoints,50963
 mdu,wire_length_um,3.87028e+06
+mdu_eco1,bench_mb_cycles,2728
+mdu_eco1,cell_area_um2,935151
+mdu_eco1,core_area_um2,2.93597e+06
+mdu_eco1,die_area_um2,3.04275e+06
+mdu_eco1,eco_moved_cells,150
+mdu_eco1,excepted_endpoints,330
+mdu_eco1,exceptions,16
+mdu_eco1,hold_slack_ns,0.066393
+mdu_eco1,max_delays_ns,7.1428
+mdu_eco1,period_ns,7.1428
+mdu_eco1,power_mw,58.1282
+mdu_eco1,setup_slack_ns,0.27693
+mdu_eco1,synth_cells,44802
+mdu_eco1,timed_endpoints,51920
+mdu_eco1,wire_length_um,4.19269e+06
+mdu_eco2,bench_mb_cycles,2728
+mdu_eco2,cell_area_um2,935900
+mdu_eco2,core_area_um2,2.93597e+06
+mdu_eco2,die_area_um2,3.04275e+06
+mdu_eco2,eco_moved_cells,0
+mdu_eco2,excepted_endpoints,336
+mdu_eco2,exceptions,16
+mdu_eco2,hold_slack_ns,0.066393
+mdu_eco2,max_delays_ns,7.1428
+mdu_eco2,period_ns,7.1428
+mdu_eco2,power_mw,58.1514
+mdu_eco2,setup_slack_ns,0.26799
+mdu_eco2,synth_cells,44884
+mdu_eco2,timed_endpoints,51965
+mdu_eco2,wire_length_um,4.19745e+06
