@@ -308,14 +308,14 @@ copies ``python3 model/test_model.py`` and ``python3 model/gen_cases.py
 Change 1: ties on bits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ties run also runs case tie_bits. Each of its tests is a macroblock with
-``slice_start``, so the predictors are 0, after a random block at column 0 of
-a picture 2 macroblocks wide with ``f_code`` 1 and lambda 4. The windows are
-built for the purpose. Every line is constant along the line, so SADs do not
-change with ``dx``, and steps that start at chosen columns add chosen amounts
-to the offsets that reach them. Two candidates then meet at one cost, the
-earlier one with more bits, and the generator checks that the base rule
-(earlier candidate kept) gives another record.
+The ties run also runs case tie_bits. Each test of its first picture is a
+macroblock with ``slice_start``, so the predictors are 0, after a random block
+at column 0 of a picture 2 macroblocks wide with ``f_code`` 1 and lambda 4.
+The windows are built for the purpose. Every line is constant along the line,
+so SADs do not change with ``dx``, and steps that start at chosen columns add
+chosen amounts to the offsets that reach them. Two candidates then meet at one
+cost, the earlier one with more bits, and the generator checks that the base
+rule (earlier candidate kept) gives another record.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +343,144 @@ earlier one with more bits, and the generator checks that the base rule
        (0, -1) and (0, 0), both 20
      - ``dmy``, dual-prime mode
 
-On the base RTL the change's bench fails the ties run on these five records
+On the base RTL the first picture fails the ties run on these five records
 and on no other (LC1 keeps ``dx`` -2), which a copy of the bench with a higher
-error limit showed. On the RTL of change 1 all ten runs pass.
+error limit showed before the second picture was added.
+
+These tests reach few lanes. A tracker compares the lanes of a group with each
+other and the winning lane with the candidate it holds, and every lane has
+compares of its own, so a tie reaches only the lanes that its candidates sit
+in. The first function checks of change 2 left mutant 5 alive, the fewer-bits
+compare of the bottom-field tracker's fold held at 0 in one lane. The bottom
+field's tie above is folded in lane 0. With the mutant built into one lane of
+a copy of the RTL of change 1, lane 0 failed the ties run at record 3 and
+lanes 1 to 3 passed it.
+
+The second picture of case tie_bits is 40 macroblocks wide and 3 high, with
+lambda 4 and ``f_code`` 2 in both directions. Each test has ``slice_start``,
+and a random block fills each end of a picture row, so that every ``dx`` is
+inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - trackers
+     - tests
+     - set-up and the fields that show the picks
+   * - top and bottom field
+     - 18
+     - ``hy`` 4. The top field meets its row on the top reference field at
+       ``dy`` 0 and the bottom field the same row on the bottom reference
+       field at ``dy`` -1. Field mode wins, with ``off0x`` and ``off1x``.
+   * - frame and same parity
+     - 20
+     - ``hy`` 4, dual-prime on. The top field meets its row at ``fy`` 0 and
+       the bottom field matches its reference field there. The same-parity
+       tracker sees that row at ``k`` 0 with other constant bits, so it meets
+       the same tie. Frame mode wins, with ``off0x``, and ``dp_cost`` shows
+       the base.
+   * - dual-prime
+     - 9
+     - ``hy`` 0 on picture row 1, base (0, 0). Dual-prime wins, with ``dmx``
+       and ``dmy``.
+
+In a row test every window line has one level across the window and the
+current field repeats eight of those levels, so only the planned row matches.
+Small deviations on those eight lines, spread over the columns, make the SAD of
+each ``dx`` a sum of column penalties. The penalties are set so that two to
+four tied offsets share the lowest cost and every other offset costs 1 to 30
+more, drawn from a seed given with the tie. A dual-prime tie across ``dmx``
+takes flat fields with a few bumps. A tie within one ``dmx`` takes texture
+along the lines, with the current block the prediction of the tied
+differential that has the most bits.
+
+The ties and seeds were chosen with a model of the lanes and the fold: groups
+of four neighbouring ``dx`` (three ``dmx`` for dual-prime), the compares of
+every lane with every other lane of its group and with the held candidate,
+and two winning lanes ORed together as the RTL does. In that model the
+equal-cost compare and the fewer-bits compare of every lane's fold and of
+every pair of lanes, each held at 0 and at 1, change a record of the case.
+These are 64 mutants in each four-lane tracker and 36 in the dual-prime
+tracker, of which 13 cannot change any record. Lanes 0 and 2 of a dual-prime
+group always have equal bits and lane 1 fewer, and lanes 0 and 2 ORed together
+give lane 0's candidate. The generator checks every test: the tracker's
+lowest cost lies at exactly the tied candidates, a record with another of them
+picked differs, and the mode and offsets are as planned. When two bases
+happen to give the same ``dp_cost``, which would hide the same-parity pick, it
+draws other line levels.
+
+Sixteen of these mutants were built into copies of the RTL of change 1 and run
+in the ties run with the bench before and after the second picture. The table
+gives the first record of case tie_bits that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 16 16
+
+   * - tracker
+     - compare held
+     - bench before
+     - this bench
+   * - bottom field
+     - fold, fewer bits at 0, lane 0
+     - record 3
+     - record 3
+   * - bottom field
+     - fold, fewer bits at 0, lane 1, 2 or 3
+     - passes
+     - records 12, 15, 14
+   * - top field
+     - fold, fewer bits at 0, lane 2
+     - passes
+     - record 15
+   * - frame
+     - fold, fewer bits at 1, lane 3
+     - passes
+     - record 31
+   * - same parity
+     - fold, fewer bits at 0, lane 1
+     - passes
+     - record 30
+   * - dual-prime
+     - fold, fewer bits at 0, lane 2
+     - passes
+     - record 52
+   * - top field
+     - lane 3 against lane 1, fewer bits at 0
+     - passes
+     - record 16
+   * - bottom field
+     - lane 0 against lane 2, fewer bits at 1
+     - passes
+     - record 20
+   * - same parity
+     - lane 2 against lane 0, fewer bits at 1
+     - passes
+     - record 36
+   * - dual-prime
+     - lane 1 against lane 2, fewer bits at 1
+     - passes
+     - record 57
+   * - frame
+     - fold, equal cost at 1, lane 1
+     - record 2
+     - record 2
+   * - dual-prime
+     - fold, equal cost at 1, lane 2
+     - passes
+     - record 59
+   * - bottom field
+     - lane 2 against lane 1, equal cost at 1
+     - passes
+     - record 23
+   * - same parity
+     - lane 3 against lane 0, equal cost at 1
+     - passes
+     - record 45
+
+On the RTL of change 1 all ten runs pass, and on the base RTL the ties run
+still fails first at records 1, 3, 5 and 7.
 
 Change 2: boundary bit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -421,6 +556,57 @@ changed, or on the RTL of change 1:
 
 On the RTL of change 2 all twelve runs pass.
 
+Mutants of the late changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function checks of both changes draw the same 30 mutants over all modules
+and the same 20 in control logic. The figures below come from the sign-off
+tool's function checks (lock, design, bench, mutants and coverage) of each
+change, with the bench before and after the second picture of case tie_bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - change 1, before
+     - change 1, now
+     - change 2, before
+     - change 2, now
+   * - mutants over all modules
+     - 25 of 30
+     - 26 of 30
+     - 25 of 30
+     - 26 of 30
+   * - mutants in control logic
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - lines
+     - 974 of 974
+     - 974 of 974
+     - 990 of 990
+     - 990 of 990
+   * - branches
+     - 388 of 388
+     - 388 of 388
+     - 396 of 396
+     - 396 of 396
+   * - CPU time of all runs
+     - 10.9 s
+     - 16.2 s
+     - 27.2 s
+     - 32.2 s
+
+The one new survivor of both changes, the fewer-bits compare of the
+bottom-field tracker's fold held at 0 in one lane, is now caught by the ties
+run. The four that remain are the base revision's survivors 7, 8,
+19 and 31, explained under Coverage and mutants, and no other mutant of the
+draw survives. The ties run took 0.6 to 0.7 s before and 2.4 to 2.5 s now. The
+rest of the rise in CPU time came from other jobs on the machine: the same
+runs of change 2 took 1.5 and 2.5 s (resets) and 5.5 and 7.3 s
+(boundary_core) in the two checks.
+
 Bench time
 ~~~~~~~~~~
 
@@ -440,10 +626,10 @@ each revision.
      - 12.5 s
    * - change 1
      - 10
-     - 13.3 s
+     - 16.2 s
    * - change 2
      - 12
-     - 29.6 s
+     - 32.2 s
 
 Weaknesses
 ----------
@@ -465,6 +651,14 @@ Weaknesses
 * Five mutants survive that we judge to change no output the specification
   defines; the proof of that is the reasoning above and equal outputs in the
   ten runs, not a formal proof.
+* The ties and seeds of the second picture of case tie_bits were chosen with
+  our own model of four lanes. The generator checks the ties and that the
+  records show them, not which lanes they reach, so with another ``LANES``
+  its checks still pass while the tests miss lanes, and the sets must be
+  chosen again. Sixteen of the compare mutants were run in the simulator, the
+  others only in the model.
+* With change 2 the runs take 32.2 s of the 40 s that the sign-off tool allows
+  (run with other jobs on the machine), and the ties run 2.5 s of that.
 * The boundary sweeps take one record for each point, and inside the windows
   of the resets and clears the specification allows either outcome, so the
   checks there are that bit 19 clears and stays clear, that records off the
