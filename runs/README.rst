@@ -72,6 +72,51 @@ are ideal.
      - 
      - 0
      - 
+   * - r04 base against the outline goal
+     - b0a11d9 layout, 43a1c6b limits
+     - GDS and whole sign-off (SIGNOFF PASS)
+     - 0.757
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 892,705
+   * - r04u unit synthesis
+     - b0a11d9
+     - synthesis of each unit alone, untimed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r05a change 1
+     - afb5fec
+     - ECO stage, GDS and whole sign-off (FAIL: mutants, record)
+     - 0.277
+     - 0
+     - 0.066
+     - 0
+     - 0
+     - 935,151
+   * - r05b ECO revision
+     - afb5fec
+     - ECO stage, GDS and whole sign-off (FAIL: mutants, record)
+     - 0.268
+     - 0
+     - 0.066
+     - 0
+     - 0
+     - 935,900
+   * - r06d base, release bars
+     - e12748b
+     - whole sign-off with --release (SIGNOFF PASS)
+     - 0.757
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 892,705
 
 Records
 -------
@@ -82,6 +127,11 @@ Records
   report excerpts r03a_signoff.txt, r03b_signoff.txt and r03c_signoff.txt,
   and the release run r03d_release.txt); r03e the kit's extra DRC rules
   (r03e_drc_extra.txt)
+* r04 the base against the outline goal, and r04u the units' size
+  (r04_outline_goal.rst, excerpt r04_signoff.txt)
+* r05 the first sign-off of both late changes (r05_late_changes.rst,
+  excerpts r05a_signoff.txt and r05b_signoff.txt)
+* r06d the base with the release bars (excerpt r06d_release.txt)
 
 From r03 on, setup and hold are the sign-off run's worst slack over every
 mode and corner (hold at the fast corner in shift mode), and area is the
