@@ -117,6 +117,15 @@ are ideal.
      - 0
      - 0
      - 892,705
+   * - r06a, r06b, r06c make signoff, clean checkout
+     - 3fbd20c
+     - base, change 1, ECO revision to GDS and whole sign-off (SIGNOFF PASS each)
+     - 0.757, 0.277, 0.268
+     - 0
+     - 0.050, 0.066, 0.066
+     - 0
+     - 0
+     - 892,705, 935,151, 935,900
 
 Records
 -------
@@ -131,7 +140,9 @@ Records
   (r04_outline_goal.rst, excerpt r04_signoff.txt)
 * r05 the first sign-off of both late changes (r05_late_changes.rst,
   excerpts r05a_signoff.txt and r05b_signoff.txt)
-* r06d the base with the release bars (excerpt r06d_release.txt)
+* r06 make signoff from a clean checkout of commit 3fbd20c, SIGNOFF PASS for
+  all three (excerpts r06a_signoff.txt, r06b_signoff.txt, r06c_signoff.txt);
+  r06d the base with the release bars (excerpt r06d_release.txt)
 
 From r03 on, setup and hold are the sign-off run's worst slack over every
 mode and corner (hold at the fast corner in shift mode), and area is the
