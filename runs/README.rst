@@ -15,6 +15,7 @@ are ideal.
      - WNS (ns)
      - TNS (ns)
      - hold (ns)
+     - removal (ns)
      - overflow
      - DRC
      - area (um2)
@@ -23,6 +24,7 @@ are ideal.
      - synthesis
      - 0.001 (estimate)
      - 0
+     - not timed
      - not timed
      - not run
      - not run
@@ -33,6 +35,7 @@ are ideal.
      - 0.015
      - 0
      - not timed
+     - not timed
      - congested, see r02
      - not run
      - 772,608 (after scan swap and repair)
@@ -42,6 +45,7 @@ are ideal.
      - 0.747
      - 0
      - 0.024
+     - not in the excerpt
      - 0
      - 0
      - 900,744
@@ -51,6 +55,7 @@ are ideal.
      - 0.790
      - 0
      - 0.041
+     - not in the excerpt
      - 0
      - 0
      - 896,432
@@ -59,6 +64,7 @@ are ideal.
      - GDS and whole sign-off (SIGNOFF PASS)
      - 0.757
      - 0
+     - 0.066
      - 0.050
      - 0
      - 0
@@ -70,6 +76,7 @@ are ideal.
      - 
      - 
      - 
+     - 
      - 0
      - 
    * - r04 base against the outline goal
@@ -77,6 +84,7 @@ are ideal.
      - GDS and whole sign-off (SIGNOFF PASS)
      - 0.757
      - 0
+     - 0.066
      - 0.050
      - 0
      - 0
@@ -90,12 +98,14 @@ are ideal.
      - 
      - 
      - 
+     - 
    * - r05a change 1
      - afb5fec
      - ECO stage, GDS and whole sign-off (FAIL: mutants, record)
      - 0.277
      - 0
      - 0.066
+     - not in the excerpt
      - 0
      - 0
      - 935,151
@@ -105,6 +115,7 @@ are ideal.
      - 0.268
      - 0
      - 0.066
+     - not in the excerpt
      - 0
      - 0
      - 935,900
@@ -113,6 +124,7 @@ are ideal.
      - whole sign-off with --release (SIGNOFF PASS)
      - 0.757
      - 0
+     - 0.066
      - 0.050
      - 0
      - 0
@@ -122,10 +134,21 @@ are ideal.
      - base, change 1, ECO revision to GDS and whole sign-off (SIGNOFF PASS each)
      - 0.757, 0.277, 0.268
      - 0
-     - 0.050, 0.066, 0.066
+     - 0.066, 0.066, 0.066
+     - 0.050, 0.222, 0.273
      - 0
      - 0
      - 892,705, 935,151, 935,900
+   * - r07 ECO revision, release bars
+     - 3fbd20c layout, run at c71340c
+     - whole sign-off with --release (SIGNOFF PASS)
+     - 0.268
+     - 0
+     - 0.066
+     - 0.273
+     - 0
+     - 0
+     - 935,900
 
 Records
 -------
@@ -143,8 +166,13 @@ Records
 * r06 make signoff from a clean checkout of commit 3fbd20c, SIGNOFF PASS for
   all three (excerpts r06a_signoff.txt, r06b_signoff.txt, r06c_signoff.txt);
   r06d the base with the release bars (excerpt r06d_release.txt)
+* r07 the ECO revision with the release bars, and release 1.0
+  (r07_release_1_0.rst, excerpt r07_release_eco2.txt)
 
-From r03 on, setup and hold are the sign-off run's worst slack over every
-mode and corner (hold at the fast corner in shift mode), and area is the
-placed standard cells without fill. runs/signoff.csv holds the figures of
-the last recorded sign-off run, written by the sign-off command.
+From r03 on, setup is the sign-off run's worst setup slack over every mode
+and corner, hold its worst hold check and removal its worst removal check,
+each over every mode and corner, and area is the placed standard cells
+without fill. The sign-off command's figure hold_slack_ns takes the lower of
+hold and removal, so on the base it gives the removal figure of 0.050 ns.
+runs/signoff.csv holds the figures of the last recorded sign-off run,
+written by the sign-off command.

@@ -17,7 +17,7 @@ import re
 import sys
 
 SHOWN = {
-    "slack": ("setup/", "hold/"),
+    "slack": ("setup/", "hold/", "removal/", "recovery/"),
     "ir": ("drop/",),
     "power": ("total",),
     "drc": ("deck",),
