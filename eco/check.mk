@@ -24,10 +24,13 @@ eco-check2: $(ECO1_BUILD)/8_eco.odb $(ECO2_BUILD)/9_final.odb
 
 # SELF-TEST
 # Bad copies of the base layout (a shifted VDD strap, a leaf with nine sinks, a flop cut out of chain 0, 600 moved
-# cells, a renamed clock buffer) must each fail, and the base against itself must pass.
-eco-check-selftest: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/9_final.odb
+# cells, a renamed clock buffer) must each fail, and the base against itself must pass. On the ECO revision a spare
+# flop with tied clock and scan pins must pass, and one with its scan enable on a live net or open, or without the
+# spare prefix, must fail.
+eco-check-selftest: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/9_final.odb $(ECO1_BUILD)/8_eco.odb $(ECO2_BUILD)/9_final.odb
 	python3 tests/eco_check_bad.py --start $(FLOW_BUILD)/8_eco.def --final $(FLOW_BUILD)/9_final.def \
-		--netlist $(FLOW_BUILD)/9_final.v --out $(ECO_CHECK_DIR) --max-moved $(ECO_MAX_MOVED)
+		--netlist $(FLOW_BUILD)/9_final.v --out $(ECO_CHECK_DIR) --max-moved $(ECO_MAX_MOVED) \
+		--eco-start $(ECO1_BUILD)/8_eco.def --eco-final $(ECO2_BUILD)/9_final.def --eco-netlist $(ECO2_BUILD)/9_final.v
 
 # OWN SIGN-OFF SCRIPTS ON THE CHANGED LAYOUTS
 # The equivalence of the final netlist with the patched RTL, the clock report, the scan shift through every chain,

@@ -10,6 +10,8 @@ from check_floorplan import LEF_FILES, Netlist, Report, read_def, read_lefs, rea
 
 SUPPLY_NETS = ("VDD", "VSS")
 STRAP_LAYERS = {"Metal5", "TopMetal1"}
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
+SPARE_TIED_PINS = ("CLK", "SCD", "SCE", "D", "RESET_B")
 REGIONS = {
     "cost": lambda name: name.startswith("u_cost.") and not re.match(r"u_cost\.u_\w+_tracker\.", name),
     "tracker": lambda name: re.match(r"u_cost\.u_\w+_tracker\.", name) is not None,
@@ -205,7 +207,22 @@ def trace_chains(netlist, count):
     return chains
 
 
-def check_chains(report, start_netlist, final_netlist, start, settings):
+def loose_pins(netlist, inst):
+    loose = []
+    for pin in SPARE_TIED_PINS:
+        net = netlist.pin_net.get((inst, pin))
+        driver = netlist.drivers.get(net)
+        if net is None:
+            loose.append((pin, "unconnected"))
+        elif not re.fullmatch(r"1'b[01]", net) and not (driver and netlist.master(driver[0]) in TIE_CELLS):
+            loose.append((pin, f"on {net}, which no tie cell drives"))
+    net = netlist.pin_net.get((inst, "Q"))
+    if net is not None and [load for load in netlist.loads.get(net, []) if load[0] != inst]:
+        loose.append(("Q", f"on {net}, which has loads"))
+    return loose
+
+
+def check_chains(report, start_netlist, final_netlist, start, settings, spare_prefix):
     clk_count = int(settings["clk_chains"])
     count = clk_count + int(settings["pclk_chains"])
     before, after = trace_chains(start_netlist, count), trace_chains(final_netlist, count)
@@ -226,10 +243,19 @@ def check_chains(report, start_netlist, final_netlist, start, settings):
         added = len(new & set(after[index]))
         if index in before and abs(len(after[index]) - len(before[index])) > added:
             report.fault(f"chain {index} went from {len(before[index])} to {len(after[index])} flops with {added} new")
-    for name in sorted(flops - set(placed))[:10]:
+    unchained = flops - set(placed)
+    spares = sorted(name for name in unchained if name.startswith(spare_prefix))
+    for name in sorted(unchained - set(spares))[:10]:
         report.fault(f"scan flop {name} is on no chain{' and is new' if name in new else ''}")
     for name in sorted(name for name, times in placed.items() if times > 1):
         report.fault(f"scan flop {name} is on {placed[name]} chains")
+
+    # Spare flops may stay off the chains only while their clock and scan pins are tied.
+    loose = [(name, pin, state) for name in spares for pin, state in loose_pins(final_netlist, name)]
+    for name, pin, state in loose[:10]:
+        report.fault(f"spare flop {name} is on no chain and its {pin} is {state}")
+    passed = len(spares) - len({name for name, pin, state in loose})
+
     clk_new = len(new & {inst for index in range(clk_count) for inst in after.get(index, [])})
     spreads = []
     for chains in (before, after):
@@ -240,6 +266,8 @@ def check_chains(report, start_netlist, final_netlist, start, settings):
     report.note(f"Scan chains: lengths {[len(before[i]) if i in before else None for i in range(count)]} before, "
                 f"{[len(after[i]) if i in after else None for i in range(count)]} after, {len(new)} new flops, "
                 f"{sum(placed.values())} of {len(flops)} scan flops on chains")
+    report.note(f"Spare flops: {len(spares)} named {spare_prefix}* on no chain, {passed} passed with "
+                f"{', '.join(SPARE_TIED_PINS[:-1])} and {SPARE_TIED_PINS[-1]} tied")
 
 
 # PLACEMENT
@@ -287,9 +315,12 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--max-moved", type=int, required=True)
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--exceptions", help="write the names for the frozen table's except list to this file")
     args = parser.parse_args()
+    if not args.spare_prefix:
+        parser.error("--spare-prefix must not be empty, or every flop off the chains could pass as a spare")
 
     report = Report()
     try:
@@ -305,7 +336,7 @@ def main():
         check_straps(report, start, final, via_layers, (args.start, args.final))
         start_netlist = Connections(start, masters)
         check_leaves(report, start_netlist, Connections(final, masters), args.max_fanout)
-        check_chains(report, start_netlist, Connections(netlist, masters), start, settings)
+        check_chains(report, start_netlist, Connections(netlist, masters), start, settings, args.spare_prefix)
         changed = check_moved(report, start, final, args.max_moved)
         if args.exceptions:
             write_exceptions(args.exceptions, changed, start, final)

@@ -4,6 +4,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 
 SCRIPTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts")
@@ -84,6 +85,70 @@ def rename_clock_cell(def_text, verilog_text, layout):
     return def_text, verilog_text
 
 
+# SPARE GROUP
+
+def fill_run(layout, masters, width, near):
+    """Fill cells side by side in one row, together at least width wide, nearest to a point."""
+    rows = defaultdict(list)
+    for name, (master, place) in layout["components"].items():
+        if master.startswith("sg13g2_fill_"):
+            rows[place[1]].append((place[0], round(masters[master][0] * layout["dbu"]), name))
+    best = None
+    for y, cells in rows.items():
+        cells.sort()
+        for first in range(len(cells)):
+            last = first
+            while cells[last][0] + cells[last][1] - cells[first][0] < width and last + 1 < len(cells) \
+                    and cells[last + 1][0] == cells[last][0] + cells[last][1]:
+                last += 1
+            if cells[last][0] + cells[last][1] - cells[first][0] < width:
+                continue
+            distance = abs(cells[first][0] - near[0]) + abs(y - near[1])
+            if best is None or distance < best[0]:
+                best = (distance, [name for x, size, name in cells[first:last + 1]])
+    if best is None:
+        raise SystemExit(f"eco_check_bad: no fill run of {width} found")
+    return best[1]
+
+
+def add_spare(def_text, verilog_text, layout, masters, prefix, neighbour, scan_enable):
+    """A spare flop and its tie cell in place of fill cells, with SCE on the tie, a constant, open or a given net."""
+    flop, tie, low = f"{prefix}g00_flop", f"{prefix}g00_tie_0", f"{prefix}g00_low_0"
+    flop_width = round(masters["sg13g2_sdfrbpq_1"][0] * layout["dbu"])
+    tie_width = round(masters["sg13g2_tielo"][0] * layout["dbu"])
+    run = fill_run(layout, masters, flop_width + tie_width, layout["components"][neighbour][1])
+    x, y, orient = layout["components"][run[0]][1]
+
+    # Components
+    for name in run:
+        def_text = replace_once(def_text, rf"^    - {re.escape(name)} sg13g2_fill_\d+ .*\n", "")
+    def_text = replace_once(def_text, r"^END COMPONENTS",
+                            f"    - {flop} sg13g2_sdfrbpq_1 + PLACED ( {x} {y} ) {orient} ;\n"
+                            f"    - {tie} sg13g2_tielo + PLACED ( {x + flop_width} {y} ) {orient} ;\nEND COMPONENTS")
+    def_text = replace_once(def_text, r"^COMPONENTS (\d+) ;",
+                            lambda found: f"COMPONENTS {int(found.group(1)) + 2 - len(run)} ;")
+
+    # Nets
+    tied = ["CLK", "D", "RESET_B", "SCD"] + (["SCE"] if scan_enable == "tie" else [])
+    loads = " ".join(f"( {flop} {pin} )" for pin in tied)
+    def_text = replace_once(def_text, r"^END NETS", f"    - {low} ( {tie} L_LO ) {loads} + USE SIGNAL ;\nEND NETS")
+    def_text = replace_once(def_text, r"^NETS (\d+) ;", lambda found: f"NETS {int(found.group(1)) + 1} ;")
+    if scan_enable not in ("tie", "constant", "open"):
+        def_text = replace_once(def_text, rf"^    - {re.escape(def_name(scan_enable))} ",
+                                f"    - {def_name(scan_enable)} ( {flop} SCE ) ", def_text.index("\nNETS "))
+
+    # Netlist
+    pins = [f".{pin}({low})" for pin in tied]
+    if scan_enable == "constant":
+        pins.append(".SCE(1'b0)")
+    elif scan_enable not in ("tie", "open"):
+        pins.append(f".SCE({verilog_name(scan_enable)})")
+    verilog_text = replace_once(verilog_text, r"^ wire ", f" wire {low};\n wire ")
+    verilog_text = replace_once(verilog_text, r"^endmodule", f" sg13g2_tielo {tie} (.L_LO({low}));\n"
+                                f" sg13g2_sdfrbpq_1 {flop} ({', '.join(pins)});\nendmodule")
+    return def_text, verilog_text
+
+
 # RUNS
 
 def run(name, start, final, netlist, args, expected):
@@ -111,6 +176,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--max-moved", type=int, default=520)
+    parser.add_argument("--eco-start", required=True, help="start DEF of the ECO revision, for the spare group")
+    parser.add_argument("--eco-final", required=True)
+    parser.add_argument("--eco-netlist", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -127,17 +195,37 @@ def main():
 
     clock_def, clock_verilog = rename_clock_cell(def_text, verilog_text, layout)
     cases = [
-        ("base", args.final, args.netlist, None),
-        ("strap", write("strap.def", shift_strap(def_text)), args.netlist, r"VDD: \d+ strap shapes gone"),
-        ("sink", write("sink.def", ninth_sink(def_text, layout)), args.netlist, r"drives 9 sinks"),
-        ("chain", args.final, write("chain.v", cut_flop(verilog_text, netlist)), r"chain 0 went from"),
-        ("moved", write("moved.def", move_cells(def_text, 600)), args.netlist, r"600 start instances moved"),
-        ("clock", write("clock.def", clock_def), write("clock.v", clock_verilog), r"clock-tree cell \S+ is new"),
+        ("base", args.start, args.final, args.netlist, None),
+        ("strap", args.start, write("strap.def", shift_strap(def_text)), args.netlist, r"VDD: \d+ strap shapes gone"),
+        ("sink", args.start, write("sink.def", ninth_sink(def_text, layout)), args.netlist, r"drives 9 sinks"),
+        ("chain", args.start, args.final, write("chain.v", cut_flop(verilog_text, netlist)), r"chain 0 went from"),
+        ("moved", args.start, write("moved.def", move_cells(def_text, 600)), args.netlist,
+         r"600 start instances moved"),
+        ("clock", args.start, write("clock.def", clock_def), write("clock.v", clock_verilog),
+         r"clock-tree cell \S+ is new"),
     ]
+
+    # Spare groups on the ECO revision, next to a chain 0 flop whose scan enable the bad copy borrows.
+    def_text, verilog_text = open(args.eco_final).read(), open(args.eco_netlist).read()
+    layout = read_layout(args.eco_final)
+    netlist = Connections(read_verilog(args.eco_netlist, masters), masters)
+    chain = trace_chains(netlist, 1)[0]
+    neighbour = chain[len(chain) // 2]
+    scan_enable = netlist.pin_net[(neighbour, "SCE")]
+    for name, prefix, enable, expected in (
+            ("spare", "spare_", "tie", None),
+            ("spare_constant", "spare_", "constant", None),
+            ("spare_enable", "spare_", scan_enable, rf"spare flop spare_g00_flop is on no chain and its SCE is on "
+                                                   rf"{re.escape(scan_enable)}, which no tie cell drives"),
+            ("spare_open", "spare_", "open", r"spare flop spare_g00_flop is on no chain and its SCE is unconnected"),
+            ("spare_name", "extra_", "tie", r"scan flop extra_g00_flop is on no chain and is new")):
+        spare_def, spare_verilog = add_spare(def_text, verilog_text, layout, masters, prefix, neighbour, enable)
+        cases.append((name, args.eco_start, write(f"{name}.def", spare_def), write(f"{name}.v", spare_verilog),
+                      expected))
 
     # Four checks at a time, each holding two layouts.
     with ThreadPoolExecutor(max_workers=4) as pool:
-        results = list(pool.map(lambda case: run(case[0], args.start, case[1], case[2], args, case[3]), cases))
+        results = list(pool.map(lambda case: run(case[0], case[1], case[2], case[3], args, case[4]), cases))
     for good, text in results:
         print(text)
     missed = sum(not good for good, text in results)
