@@ -8,6 +8,11 @@ if [ "${1:-}" = "--netlist" ]; then
     netlist=$2
     shift 2
 fi
+spare_prefix=""
+if [ "${1:-}" = "--spares" ]; then
+    spare_prefix=$2
+    shift 2
+fi
 root=$(pwd)
 kit=$(realpath "$PDK_ROOT/ihp-sg13g2/libs.ref")
 libraries=(
@@ -28,18 +33,44 @@ for file in "$@"; do
 done
 
 # REFERENCE
-# The RTL ties the scan outputs low and the layout drives them from the chains, so both sides lose them.
+# The RTL ties the scan outputs low and the layout drives them from the chains, so both sides lose them. Spare
+# cells that drive nothing, and the tie cells left without a load by that, stay outside the compare.
 library_words=()
 for library in "${libraries[@]}"; do
     library_words+=(--lib "$library")
 done
 gatesyn ref --top mdu -G "LANES=$lanes" "${library_words[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
-python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+python3 - "$netlist" "$work/in/net.v" "$spare_prefix" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"\n\s*scan_out,", "", text, count=1)
 text = re.sub(r"\boutput \[8:0\] scan_out;", "wire [8:0] scan_out;", text, count=1)
+prefix = sys.argv[3]
+if prefix:
+    outputs = {"Y", "X", "Q", "L_LO", "L_HI"}
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    loads = {}
+    for name, net in pin.findall(text):
+        if name not in outputs:
+            loads[net.strip()] = loads.get(net.strip(), 0) + 1
+    spares = {}
+    cell = re.compile(r"^ \w+ (" + re.escape(prefix) + r"\w+) \((.*?)\);\n", re.M | re.S)
+    for match in cell.finditer(text):
+        spares[match.group(1)] = pin.findall(match.group(2))
+    removed = set()
+    while True:
+        unloaded = [name for name, pins in spares.items() if name not in removed
+                    and not any(loads.get(net.strip(), 0) for pin_name, net in pins if pin_name in outputs)]
+        if not unloaded:
+            break
+        for name in unloaded:
+            removed.add(name)
+            for pin_name, net in spares[name]:
+                if pin_name not in outputs:
+                    loads[net.strip()] -= 1
+    text = cell.sub(lambda match: "" if match.group(1) in removed else match.group(0), text)
+    print(f"equivalence: {len(removed)} of {len(spares)} {prefix} cells drive nothing and stay outside the compare")
 open(sys.argv[2], "w").write(text)
 PYTHON
 cp -r "$build/synth/stages" "$work/in/stages"
