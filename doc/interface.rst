@@ -489,6 +489,7 @@ The APB logic leaves reset two ``pclk`` edges after ``presetn`` rises, so an
 access that starts earlier waits, with ``apb_pready`` low, until then.
 An access to an address outside the table ends with ``apb_pslverr`` and reads
 0. Writes to the read-only registers are ignored without error.
+``apb_prdata`` is 0 in every cycle other than the access phase of a read.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +504,9 @@ An access to an address outside the table ends with ``apb_pslverr`` and reads
      - ID
      - 31:0
      - RO
-     - 0x4D445501
-     - block identity and revision
+     - 0x4D445501 or 0x4D445502
+     - block identity and revision. Bits 1:0 are the revision field, 1 in
+       the base revision and 2 in the second stepping from release 1.1
    * - 0x004
      - SEARCH
      - 7:0

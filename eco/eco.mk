@@ -1,4 +1,4 @@
-.PHONY: eco1-src eco2-src eco1-bench eco2-bench
+.PHONY: eco1-src eco2-src eco3-src eco1-bench eco2-bench eco3-bench
 
 # ECO SOURCES
 # build/ecoN/src holds copies of the sources with the model, RTL and bench patches of changes 1 to N applied in
@@ -8,6 +8,8 @@ ECO_SOURCES = $(sort $(shell find rtl model tb tests -type f -not -path '*/__pyc
 	scripts/run_bench.sh design.json doc/interface.rst)
 ECO_PATCHES_1 = eco/1_tie_bits/model.patch eco/1_tie_bits/rtl.patch eco/1_tie_bits/bench.patch
 ECO_PATCHES_2 = $(ECO_PATCHES_1) eco/2_boundary/model.patch eco/2_boundary/rtl.patch eco/2_boundary/bench.patch
+# Change 3 has no model patch because the model holds no register file.
+ECO_PATCHES_3 = $(ECO_PATCHES_2) eco/3_revision/rtl.patch eco/3_revision/bench.patch
 
 # Paths of the copy's design.json made relative to the repository root, and every run given the copy's cases.
 ECO_DESIGN_JSON = import json, sys; \
@@ -41,16 +43,23 @@ eco1-src: build/eco1/design.json
 
 eco2-src: build/eco2/design.json
 
+eco3-src: build/eco3/design.json
+
 build/eco1/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_1))
 	$(call eco_copy,build/eco1,$(ECO_PATCHES_1))
 
 build/eco2/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_2))
 	$(call eco_copy,build/eco2,$(ECO_PATCHES_2))
 
+build/eco3/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_3))
+	$(call eco_copy,build/eco3,$(ECO_PATCHES_3))
+
 # Synthesis of a change starts from its copied RTL.
 build/eco1/src/rtl/mdu.v: build/eco1/design.json ;
 
 build/eco2/src/rtl/mdu.v: build/eco2/design.json ;
+
+build/eco3/src/rtl/mdu.v: build/eco3/design.json ;
 
 # ECO BENCH
 # Each copy runs its own bench script from its own root, so its logs go to build/ecoN/src/build/bench.
@@ -59,3 +68,6 @@ eco1-bench: build/eco1/design.json
 
 eco2-bench: build/eco2/design.json
 	build/eco2/src/scripts/run_bench.sh
+
+eco3-bench: build/eco3/design.json
+	build/eco3/src/scripts/run_bench.sh
