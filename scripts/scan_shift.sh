@@ -2,6 +2,7 @@
 set -euo pipefail
 netlist=${1:?netlist}
 work=${2:?work folder}
+spare_prefix=${3:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
@@ -27,11 +28,17 @@ verilator --binary --timing -j 4 -O1 --x-assign unique --x-initial unique \
 "$work/obj/scan_shift" +verilator+rand+reset+2 | tee "$work/shift.log"
 grep -q "^BENCH PASS" "$work/shift.log"
 
-# Every scan register of the netlist must lie on a chain.
+# Every scan register of the netlist must lie on a chain. Spare flops stay off the chains, and the ECO check holds
+# their pins tied.
 registers=$(grep -c "^ *sg13g2_sdfrbpq_[0-9]" "$netlist")
+spares=0
+if [ -n "$spare_prefix" ]; then
+    spares=$(grep -c "^ *sg13g2_sdfrbpq_[0-9]* $spare_prefix" "$netlist" || true)
+fi
+registers=$((registers - spares))
 chained=$(awk '/returns its pattern after/ { sum += $(NF - 1) } END { print sum + 0 }' "$work/shift.log")
 if [ "$chained" -ne "$registers" ]; then
-    echo "scan shift: $chained registers on the chains, $registers in the netlist"
+    echo "scan shift: $chained registers on the chains, $registers in the netlist besides $spares spare flops"
     exit 1
 fi
-echo "scan shift: all $registers scan registers on 9 chains"
+echo "scan shift: all $registers scan registers on 9 chains, $spares spare flops off them"
