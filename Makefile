@@ -20,15 +20,18 @@ include flow/backend.mk
 include eco/eco.mk
 include flow/eco.mk
 include eco/check.mk
+include flow/spare.mk
+include flow/metal.mk
 
 help:
 	@echo "make ci            the landing checks (model, bench and mutants, four-state, flow to placement, equivalence, early sign-off)"
-	@echo "make signoff       both revisions to GDS, the sign-off runs of the base, change 1 and the ECO revision, and the own scripts"
+	@echo "make signoff       every layout to GDS, the sign-off runs of the base, change 1, the ECO revision, the spare stage and the metal fix, and the own scripts"
 	@echo "make bench         every run of the top-level testbench"
 	@echo "make place         synthesis, floorplan, scan, power grid and placement"
 	@echo "make eco1, eco2    the late changes as scripts on the routed database, each to GDS"
-	@echo "make record        the three sign-off runs, writing their main figures to runs/signoff.csv"
-	@echo "make views         hand-off views of both revisions: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC"
+	@echo "make spare, eco3   the second stepping's spare cells, and its revision field as a metal-only change"
+	@echo "make record        the five sign-off runs, writing their main figures to runs/signoff.csv"
+	@echo "make views         hand-off views of the base, the ECO revision and the metal fix: GDS, LEF, Liberty, netlist, SPEF, SDC"
 
 ci:
 	scripts/ci.sh
@@ -48,19 +51,21 @@ signoff-function:
 	signoff run signoff/mdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # The patched sources of each change: their patches apply and their bench passes.
-signoff-function-eco: eco1-src eco2-src
+signoff-function-eco: eco1-src eco2-src eco3-src
 	status=0; \
 	signoff run signoff/mdu_eco1.toml --only lock,design,bench --out build/signoff/function_eco1 || status=1; \
 	signoff run signoff/mdu_eco2.toml --only lock,design,bench --out build/signoff/function_eco2 || status=1; \
+	signoff run signoff/mdu_eco3.toml --only lock,design,bench --out build/signoff/function_eco3 || status=1; \
 	exit $$status
 
 # SIGN-OFF
 # The sign-off runs judge the base, the database that change 1 leaves and the ECO revision (both changes), one at a
 # time, and the own scripts cover what they do not measure. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_CONFIGS = signoff/mdu.toml signoff/mdu_eco1.toml signoff/mdu_eco2.toml
+SIGNOFF_CONFIGS = signoff/mdu.toml signoff/mdu_eco1.toml signoff/mdu_eco2.toml signoff/mdu_spare.toml signoff/mdu_eco3.toml
+SIGNOFF_INPUTS = gds eco1 eco2 spare eco3 eco1-src eco2-src eco3-src build/eco3/synth/mdu_synth.v views signoff/mdu_power.toml
 
-signoff: gds eco1 eco2 eco1-src eco2-src views signoff/mdu_power.toml
+signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run -j 8 $$config || status=1; \
@@ -71,21 +76,25 @@ signoff: gds eco1 eco2 eco1-src eco2-src views signoff/mdu_power.toml
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) eco-own1 || status=1; \
 	$(MAKE) eco-own2 || status=1; \
+	$(MAKE) eco-own-spare || status=1; \
+	$(MAKE) eco-own3 || status=1; \
 	exit $$status
 
 # After a change that moves the main figures, a run of its own writes them to runs/signoff.csv, which is committed;
 # every other run, CI's included, compares its figures with that file. CI may not record.
-record: gds eco1 eco2 eco1-src eco2-src views signoff/mdu_power.toml
+record: $(SIGNOFF_INPUTS)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run -j 8 --record $$config || status=1; \
 	done; \
 	exit $$status
 
-# Views of the base layout in build/flow/views and of the ECO revision in build/eco2/flow/views.
-views: gds eco2
+# Views of the base layout in build/flow/views, of the release 1.0 ECO revision in build/eco2/flow/views and of the
+# second stepping from release 1.1, the metal fix, in build/eco3/flow/views.
+views: gds eco2 eco3
 	$(MAKE) layout-views
 	$(MAKE) layout-views VIEWS_FROM=build/eco2/flow
+	$(MAKE) layout-views VIEWS_FROM=build/eco3/flow
 
 # The kit's extra DRC rules, which the whole run leaves out at this size, in a run of their own on a copy of the
 # configuration that differs only in that switch.

@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_db $::env(METAL_START)
+set_wire_values
+read_constraints constraints/mdu_func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# READ DATA BITS
+# The fix rewrites the D inputs of apb_prdata bits 0 and 1. The D input of bit 30 is high exactly on a mapped ID
+# read, because ID bit 30 is 1 and no other register drives bits 20 to 31, so it qualifies both.
+set read_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_apb\.apb_prdata\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+        dict set read_flops $bit $inst
+    }
+}
+foreach bit {0 1 30} {
+    if {![dict exists $read_flops $bit]} {
+        fault "no flop for apb_prdata bit $bit"
+    }
+}
+finish_checks metal_search
+set data_nets {}
+foreach bit {0 1 30} {
+    dict set data_nets $bit [[[dict get $read_flops $bit] findITerm D] getNet]
+}
+
+# SPARE GROUP
+# The group whose mux lies nearest to the two flops serves the fix.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set target [centre [dict get $read_flops 0]]
+set best ""
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_mux2$} [$inst getName] -> group]} continue
+    set gap [distance $target [centre $inst]]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $group $gap]
+    }
+}
+set group [lindex $best 0]
+set mux [$block findInst ${group}_mux2]
+set and_or [$block findInst ${group}_a21o]
+puts [format "Metal: group %s, %.1f um from apb_prdata bit 0" $group [expr {[lindex $best 1] / double($dbu)}]]
+
+# REWIRING
+# Bit 0 becomes D0 and not D30 through the mux, whose A1 stays tied low. Bit 1 becomes D1 or D30 through the
+# AND-OR with both AND inputs on D30. Every net whose pins change is routed again whole, since the router takes
+# up any net with an open pin from the start, its old wires too.
+set touched {}
+
+proc rewire {inst pin net} {
+    set term [$inst findITerm $pin]
+    set old [$term getNet]
+    if {$old ne "NULL"} {
+        dict set ::touched [$old getName] 1
+        $term disconnect
+    }
+    $term connect $net
+    dict set ::touched [$net getName] 1
+}
+
+foreach inst [list $mux $and_or [dict get $read_flops 0] [dict get $read_flops 1]] {
+    $inst setDoNotTouch 0
+}
+set bit0 [odb::dbNet_create $block ${group}_mux2_x]
+set bit1 [odb::dbNet_create $block ${group}_a21o_x]
+rewire $mux A0 [dict get $data_nets 0]
+rewire $mux S [dict get $data_nets 30]
+rewire $mux X $bit0
+rewire [dict get $read_flops 0] D $bit0
+rewire $and_or A1 [dict get $data_nets 30]
+rewire $and_or A2 [dict get $data_nets 30]
+rewire $and_or B1 [dict get $data_nets 1]
+rewire $and_or X $bit1
+rewire [dict get $read_flops 1] D $bit1
+foreach inst [list $mux $and_or] {
+    $inst setDoNotTouch 1
+}
+
+set names [lsort [dict keys $touched]]
+set file [open $build/touched_nets.txt w]
+foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts $file $name
+}
+close $file
+puts "Metal: [llength $names] nets touched: [join $names {, }]"
+
+write_def $build/8_edit.def
+finish_checks metal
