@@ -224,3 +224,66 @@ the model now settle each outcome.
      - The reset and shared-resource tables state both windows (128 ``clk``
        cycles) and allow either outcome inside them.
      - ECO revision bench, each reset alone in every cycle of its window
+
+Review of spare cells and the metal-only change
+-----------------------------------------------
+
+The plan's section on spare cells and metal-only changes was reviewed
+against the register map, the APB block's RTL, the ECO stage, the own ECO
+check and the sign-off command's rules for frozen designs, before the two
+stages were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SP1
+     - The revision fix set bit 1 from a decode of index 0 alone. A read of
+       0x010 (index 0, unmapped, answered with ``apb_pslverr`` and 0) would
+       return 0x00000002, and writes and idle cycles with ``paddr[3:2]`` at 0
+       would differ on bit 1, so equivalence fails.
+     - medium
+     - The D input of ``apb_prdata`` bit 30 qualifies the fix, since it is
+       high exactly on a mapped ID read (ID bit 30 is 1 and no other
+       register drives bits 20 to 31). Bit 0 becomes D0 and not D30 through a
+       spare mux, bit 1 becomes D1 or D30 through a spare AND-OR.
+     - equivalence of the metal fix with its patched RTL; patched bench
+       (reads of ID, of every register and of unmapped addresses with
+       ``paddr[3:2]`` at 0, and ``apb_prdata`` 0 on every edge without a
+       read) on the RTL and, in sign-off, on the final netlist
+   * - SP2
+     - The own ECO check faults every scan flop on no traced chain, so the
+       57 spare flops would fail both new stages and ``make signoff``.
+     - medium
+     - Spare cells carry the prefix ``spare_``, and the check passes a
+       prefixed flop off the chains only when its clock, scan data, scan
+       enable, data and reset pins are tied and its output drives nothing.
+       The scan shift script counts them apart.
+     - own ECO check on both stages; its self-test fails a spare flop with
+       its scan enable on a live net, and one with it open
+   * - SP3
+     - The metal fix's frozen table could not hold the front end as layers:
+       the key takes only routing and cut layers, so Activ, GatPoly, the
+       wells and implants stop the check and Cont passes vacuously. TopVia1
+       was left out, and a goal on moved and removed cells alone lets a hold
+       buffer of a repair through.
+     - medium
+     - The table keeps base_layers (the same cells in the same places, fill
+       too) and the layers TopMetal1 and TopVia1, with no except, and the
+       goals hold cells added, removed, moved and resized at zero.
+     - sign-off run of the metal fix with its frozen table and goals
+   * - SP4
+     - A later fix that uses a spare flop cannot pass with no except: the
+       frozen clock tree records each clocked instance with its clock
+       driver, and joining a spare flop to a leaf changes that driver from
+       its tie cell to the leaf buffer.
+     - low
+     - Each metal fix excepts exactly the spare flops that it joins to a
+       leaf and a chain, with the reason. The first fix uses no flop.
+     - the metal fix's configuration and the integration notes state the
+       rule

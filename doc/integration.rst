@@ -8,37 +8,54 @@ mode. This note says what the chip level has to provide.
 Revisions
 ---------
 
-Two revisions share one layout except for the cells of the two late changes.
 The base revision is the first stepping. The ECO revision is the base with
-change 1 and then change 2 made as scripts on the routed database, for the
-second stepping. Both have the same ports, pins, outline, power grid, SRAM
-placement and clock tree, so one set of chip-level connections serves both.
+change 1 and then change 2 made as scripts on the routed database, and was
+the second stepping at release 1.0. From release 1.1 the second stepping is
+the ECO revision with spare cells added on its routed database and with
+change 3, its revision field, made on the metal layers alone by rewiring
+spares. All have the same ports, pins, outline, power grid, SRAM placement
+and clock tree, so one set of chip-level connections serves every one.
 
 .. list-table::
    :header-rows: 1
 
    * - 
      - base revision
-     - ECO revision
+     - ECO revision (release 1.0)
+     - second stepping (release 1.1)
    * - tie rule of the trackers
      - on equal cost the earlier candidate
      - on equal cost the candidate with fewer vector bits, then the earlier
+     - as the ECO revision
    * - STATUS bit 19
      - reads 0, writes to STATUS are ignored
      - boundary bit, write one to clear (interface specification, Window
        boundary)
+     - as the ECO revision
    * - ID register
      - 0x4D445501
-     - 0x4D445501, unchanged, since a change of the ID would be a third
-       change; software learns the stepping from the chip's own
-       identification
+     - 0x4D445501
+     - 0x4D445502, so that software can tell it from the first stepping
+   * - spare cells
+     - none
+     - none
+     - 57 groups of 14 cells named ``spare_g*`` (see the plan, Spare cells
+       and metal-only changes)
    * - views
      - ``build/flow/views``
      - ``build/eco2/flow/views``
+     - ``build/eco3/flow/views``
 
 Records, ports, timing budgets and every other register are the same. A
-program whose trackers never see equal costs gets the same records from both
-revisions.
+program whose trackers never see equal costs gets the same records from all
+three.
+
+Later metal-only fixes of the second stepping rewire spare cells and leave
+every other wire in place. A fix that joins a spare flop to a clock leaf and
+a scan chain excepts exactly those flops in its frozen table (under
+``except``, with the reason), because the frozen clock tree records each
+clocked instance with its clock driver, and joining the flop changes that
+driver from its tie cell to the leaf buffer. No other name is excepted.
 
 Clocks and resets
 -----------------

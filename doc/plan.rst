@@ -470,7 +470,8 @@ its patched RTL and signed off again. The base design keeps the chosen
 offsets in the record, leaves STATUS bit 19 free, keeps placement density
 under 55% around the trackers, the decision unit and the APB block, and
 leaves free sinks on the clock leaves there. The review of these changes
-against the RTL (doc/design_review.rst, rows LC1 to LC4) reshaped both.
+against the RTL (Design review, Review of the late changes, rows LC1 to
+LC4) reshaped both.
 
 * Change 1 (fewer vector bits on equal cost). Ties between lanes are settled
   inside the tracker before its fold, so cost and then bits decide every
@@ -487,3 +488,69 @@ against the RTL (doc/design_review.rst, rows LC1 to LC4) reshaped both.
   and a committed report with the bit sets STATUS bit 19, which is write one
   to clear, a set winning over a clear on the same edge. Boundary and reset
   windows are stated in the interface specification.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The second stepping is not yet taped out, so it gets spare cells now, and
+its later fixes can be made on the metal masks alone. Both steps are
+scripts on routed databases, like the late changes, and the base revision
+and the release 1.0 ECO revision still build as they are.
+
+Spare cells are sized by what a typical fix takes in each region:
+
+* a tracker compare (a changed tie or bound): an XOR2 or two for the new
+  condition, a NAND2 and a NOR2 to merge it into the select, an inverter;
+* a register field: a scan flop, a MUX2 to hold or load it, a NAND2 or NOR2
+  for its write decode, an AND-OR into the read mux;
+* a record bit: a scan flop, an AND-OR into the output mux, a buffer for a
+  longer wire.
+
+One group covers any one of these: two NAND2, two NOR2, two inverters, a
+MUX2, an AND-OR (a21o), an XOR2, a buffer and one scan flop of the design's
+type (sg13g2_sdfrbpq_1). Its 24 inputs are tied low, and a tie cell may
+drive at most 8 of them (the kit's fanout limit), so each group has three
+tie cells of its own: 14 cells and 178 um2. Spare flops have clock, data,
+scan data, scan enable and reset tied, and stay off the clock tree and the
+scan chains. Every spare cell is named ``spare_gNN_*``, has its outputs
+open, and is dont_touch.
+
+Groups stand on a 150 um grid over the core. A grid point keeps its group
+where at least five registers of the cost unit (trackers included), the
+decision unit, the APB block or the configuration receiver lie within
+100 um of it, and otherwise only every second point in each direction does,
+which gives 300 um elsewhere. No point lies on the macro column with its
+pin channels (the macros' span, widened by 10 um) or in the keep-out. On the
+routed database of change 2 the cells take 50% of the area around the
+trackers, 43% around the cost unit and 53% around the decision unit and the
+APB block (the box of each unit's registers between their 10th and 90th
+percentiles), so every 150 um square there still has about 10,000 um2 free,
+over 50 times a group.
+
+The script finds the unit regions from the registers' names, since gates
+are named flat by synthesis. It places each group's flop first, since a free
+gap of its width (16.8 um) is the hardest to find, legalizes it with every
+start cell locked, and then places the rest of the group around the flop.
+The result on change 2's database is 57 groups (44 on the 150 um grid),
+798 cells, 10,135 um2 (1.4% of the 55,602 placed instances and 1.1% of the
+cell area). The box around each group measures at most 55 um in width plus
+height, and no start cell moved or removed.
+Fill is placed again after the stage.
+
+A metal-only fix rewires spares and tie cells and touches no cell, fill
+included. Only the nets whose pins change are routed again; every other net
+is held as a fixed wire for the route, and the routed nets are spliced into
+the layout's DEF, so every other wire stays as it was. The router takes up
+a net with an open pin from the start, so a net that only gains a pin is
+routed again whole, on the layers that it used before as well.
+
+The first such fix is the revision field. ID reads 0x4D445502 on the second
+stepping, so that software can tell it from the first (0x4D445501). The
+read data register loads the read mux only on a mapped read and 0
+otherwise, and the D input of ``apb_prdata`` bit 30 is high exactly on a
+mapped ID read, since ID bit 30 is 1 and no other register drives bits 20 to
+31. The fix uses the group nearest to ``apb_prdata`` bit 0: its MUX2 makes
+bit 0 D0 and not D30 (A1 stays tied low), and its AND-OR, with both AND
+inputs on D30, makes bit 1 D1 or D30. A later fix that joins a spare flop to
+a clock leaf takes the leaf with a free sink nearest to it and stitches the
+flop into its domain's chain by metal.
