@@ -48,54 +48,69 @@ foreach inst [$block getInsts] {
 }
 set group [lindex $best 0]
 set mux [$block findInst ${group}_mux2]
-set and_or [$block findInst ${group}_a21o]
+set nor [$block findInst ${group}_nor2_0]
+set inverter [$block findInst ${group}_inv_0]
 puts [format "Metal: group %s, %.1f um from apb_prdata bit 0" $group [expr {[lindex $best 1] / double($dbu)}]]
 
 # REWIRING
-# Bit 0 becomes D0 and not D30 through the mux, whose A1 stays tied low. Bit 1 becomes D1 or D30 through the
-# AND-OR with both AND inputs on D30. Every net whose pins change is routed again whole, since the router takes
-# up any net with an open pin from the start, its old wires too.
+# Bit 0 becomes D0 and not D30 through the mux, whose A1 stays tied low. Bit 1 becomes D1 or D30 through a NOR2
+# and an inverter. D30 already drives six pins, so it takes only two more, one a gate, within the kit's fanout
+# limit of 8. A net that loses a pin is routed again. A net that only gains pins keeps its wires, and the new pins
+# are joined to them, so that the layers it used stay as they are.
 set touched {}
+set lost {}
+set gained {}
 
 proc rewire {inst pin net} {
     set term [$inst findITerm $pin]
     set old [$term getNet]
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] 1
+        dict set ::lost [$old getName] 1
         $term disconnect
     }
     $term connect $net
     dict set ::touched [$net getName] 1
+    dict lappend ::gained [$net getName] "[$inst getName] $pin"
 }
 
-foreach inst [list $mux $and_or [dict get $read_flops 0] [dict get $read_flops 1]] {
+foreach inst [list $mux $nor $inverter [dict get $read_flops 0] [dict get $read_flops 1]] {
     $inst setDoNotTouch 0
 }
 set bit0 [odb::dbNet_create $block ${group}_mux2_x]
-set bit1 [odb::dbNet_create $block ${group}_a21o_x]
+set either [odb::dbNet_create $block ${group}_nor2_0_y]
+set bit1 [odb::dbNet_create $block ${group}_inv_0_y]
 rewire $mux A0 [dict get $data_nets 0]
 rewire $mux S [dict get $data_nets 30]
 rewire $mux X $bit0
 rewire [dict get $read_flops 0] D $bit0
-rewire $and_or A1 [dict get $data_nets 30]
-rewire $and_or A2 [dict get $data_nets 30]
-rewire $and_or B1 [dict get $data_nets 1]
-rewire $and_or X $bit1
+rewire $nor A [dict get $data_nets 1]
+rewire $nor B [dict get $data_nets 30]
+rewire $nor Y $either
+rewire $inverter A $either
+rewire $inverter Y $bit1
 rewire [dict get $read_flops 1] D $bit1
-foreach inst [list $mux $and_or] {
+foreach inst [list $mux $nor $inverter] {
     $inst setDoNotTouch 1
 }
 
 set names [lsort [dict keys $touched]]
 set file [open $build/touched_nets.txt w]
+set joins [open $build/joined_pins.txt w]
 foreach name $names {
     set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [dict exists $lost $name]} {
         odb::dbWire_destroy $wire
+    } elseif {$wire ne "NULL"} {
+        foreach pin [dict get $gained $name] {
+            puts $joins "$name $pin"
+        }
+        puts "Metal: net $name keeps its wires and gains [llength [dict get $gained $name]] pins"
     }
     puts $file $name
 }
 close $file
+close $joins
 puts "Metal: [llength $names] nets touched: [join $names {, }]"
 
 write_def $build/8_edit.def

@@ -27,7 +27,8 @@ $(ECO3_FLOW)/8_edit.def: $(SPARE_FLOW)/9_final.odb $(call content,flow/eco_metal
 $(ECO3_FLOW)/8_routed.def: private FLOW_BUILD = $(ECO3_FLOW)
 $(ECO3_FLOW)/8_routed.def: $(ECO3_FLOW)/8_edit.def \
 		$(call content,flow/route_held.tcl scripts/def_splice.py scripts/route_diff.py tools/metal.mk)
-	HELD_DEF_IN=$(ECO3_FLOW)/8_edit.def HELD_NETS=$(ECO3_FLOW)/touched_nets.txt HELD_DEF_OUT=$@ \
+	HELD_DEF_IN=$(ECO3_FLOW)/8_edit.def HELD_NETS=$(ECO3_FLOW)/touched_nets.txt HELD_JOINS=$(ECO3_FLOW)/joined_pins.txt \
+		HELD_DEF_OUT=$@ \
 		HELD_ROUTE_ARGS="$(HELD_ROUTE_ARGS)" $(BACKEND_ENV) $(PNR_RUN) flow/route_held.tcl > $(LOGS)/8_route.log 2>&1 \
 		|| { grep -h "FAULT\|ERROR" $(LOGS)/8_route.log; rm -f $@; exit 1; }
 	grep -h "^Route held" $(LOGS)/8_route.log

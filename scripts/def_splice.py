@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 
@@ -39,12 +40,42 @@ def connections(text):
     return words[1], sorted(" ".join(pin.split()) for pin in pins if pin.strip())
 
 
+# JOINED NETS
+# A net that only gained pins keeps its statement, wires included, and takes the routing of its branch net, which
+# the router ran from the new pins to one old pin of the net. Where the branch puts a via on a point and layer
+# where the old wires already have one, the old via serves both and the branch's is dropped.
+VIA_ELEMENT = re.compile(r"^(\w+) \( (-?\d+) (-?\d+) \) (\w+)$")
+
+
+def joined(statement, branch, name):
+    text = "".join(statement).rstrip()
+    branch_text = "".join(branch).rstrip()
+    if not text.endswith(";") or "+ ROUTED" not in text or "+ ROUTED" not in branch_text:
+        raise SpliceError(f"net {name} or its branch has no routing to join")
+    old_vias = set()
+    for element in re.split(r"\bNEW\b|\+ ROUTED\b", text.rstrip(";"))[1:]:
+        found = VIA_ELEMENT.match(element.strip())
+        if found:
+            old_vias.add(found.group(1, 2, 3))
+    elements = [element.strip() for element in re.split(r"\bNEW\b", branch_text.split("+ ROUTED", 1)[1].rstrip(";"))]
+    kept = [element for element in elements if element
+            and not (VIA_ELEMENT.match(element) and VIA_ELEMENT.match(element).group(1, 2, 3) in old_vias)]
+    if not kept:
+        raise SpliceError(f"the branch of {name} brings no routing")
+    if any("+" in element for element in kept):
+        raise SpliceError(f"the branch of {name} carries more than plain routing")
+    return [text.rstrip(";").rstrip() + "\n"] + [f"      NEW {element}\n" for element in kept[:-1]] \
+        + [f"      NEW {kept[-1]} ;\n"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Put the wiring of chosen nets from a routed DEF into another DEF.")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF that receives the wiring")
     parser.add_argument("--routed", required=True, help="DEF of the same design with the nets routed")
     parser.add_argument("--nets", required=True, help="file of net names, one a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--join", action="append", default=[], metavar="NET=BRANCH",
+                        help="a net that keeps its wires and takes the routing of a branch net joined to them")
     args = parser.parse_args()
 
     try:
@@ -56,13 +87,21 @@ def main():
             routed = text.readlines()
         if not nets:
             raise SpliceError(f"{args.nets} names no net")
+        joins = {}
+        for pair in args.join:
+            if pair.count("=") != 1 or pair.split("=")[0] not in nets:
+                raise SpliceError(f"--join {pair}: not NET=BRANCH with NET among the routed nets")
+            joins[pair.split("=")[0]] = pair.split("=")[1]
 
         # ROUTED NETS AND VIAS
         new_nets = {}
+        branches = {}
         for name, first, last in statements(routed, "NETS", args.routed):
-            if name in nets:
+            if name in nets and name not in joins:
                 new_nets[name] = routed[first:last + 1]
-        missing = sorted(nets - new_nets.keys())
+            if name in joins.values():
+                branches[name] = routed[first:last + 1]
+        missing = sorted((nets - joins.keys() - new_nets.keys()) | (set(joins.values()) - branches.keys()))
         if missing:
             raise SpliceError(f"the routed DEF lacks {len(missing)} nets, such as {missing[0]}")
         routed_section = statements(routed, "VIAS", args.routed, False) or []
@@ -81,7 +120,9 @@ def main():
         # as it is.
         replace = {}
         for name, first, last in statements(lines, "NETS", args.def_file):
-            if name in nets:
+            if name in joins:
+                replace[first] = (last, joined(lines[first:last + 1], branches[joins[name]], name))
+            elif name in nets:
                 if connections("".join(lines[first:last + 1])) != connections("".join(new_nets[name])):
                     raise SpliceError(f"net {name} has other connections in the routed DEF")
                 replace[first] = (last, new_nets[name])
