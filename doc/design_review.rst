@@ -251,7 +251,7 @@ stages were written.
      - The D input of ``apb_prdata`` bit 30 qualifies the fix, since it is
        high exactly on a mapped ID read (ID bit 30 is 1 and no other
        register drives bits 20 to 31). Bit 0 becomes D0 and not D30 through a
-       spare mux, bit 1 becomes D1 or D30 through a spare AND-OR.
+       spare mux, bit 1 becomes D1 or D30 through a spare NOR2 and inverter.
      - equivalence of the metal fix with its patched RTL; patched bench
        (reads of ID, of every register and of unmapped addresses with
        ``paddr[3:2]`` at 0, and ``apb_prdata`` 0 on every edge without a

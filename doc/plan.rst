@@ -538,19 +538,23 @@ height, and no start cell moved or removed.
 Fill is placed again after the stage.
 
 A metal-only fix rewires spares and tie cells and touches no cell, fill
-included. Only the nets whose pins change are routed again; every other net
-is held as a fixed wire for the route, and the routed nets are spliced into
-the layout's DEF, so every other wire stays as it was. The router takes up
-a net with an open pin from the start, so a net that only gains a pin is
-routed again whole, on the layers that it used before as well.
+included. Only the nets whose pins change are routed again, up to Metal3
+where they can be, and every other net is held as a fixed wire for the
+route. The routed nets are spliced into the layout's DEF, so every other
+wire stays as it was. The router takes up any net with an open pin from the
+start, so a net that only gains pins keeps its wires: its new pins are
+routed as a branch from its nearest old pin, and the splice adds the branch
+to the net. A fix then changes only the layers that its new wires use.
 
 The first such fix is the revision field. ID reads 0x4D445502 on the second
 stepping, so that software can tell it from the first (0x4D445501). The
 read data register loads the read mux only on a mapped read and 0
 otherwise, and the D input of ``apb_prdata`` bit 30 is high exactly on a
 mapped ID read, since ID bit 30 is 1 and no other register drives bits 20 to
-31. The fix uses the group nearest to ``apb_prdata`` bit 0: its MUX2 makes
-bit 0 D0 and not D30 (A1 stays tied low), and its AND-OR, with both AND
-inputs on D30, makes bit 1 D1 or D30. A later fix that joins a spare flop to
-a clock leaf takes the leaf with a free sink nearest to it and stitches the
+31. The fix uses three spares of the group nearest to ``apb_prdata`` bit 0:
+its MUX2 makes bit 0 D0 and not D30 (A1 stays tied low), and a NOR2 and an
+inverter make bit 1 D1 or D30. D30 already drives six pins, so it can take
+only two more gate inputs within the fanout limit of 8, which rules out the
+AND-OR with both AND inputs on D30. A later fix that joins a spare flop to a
+clock leaf takes the leaf with a free sink nearest to it and stitches the
 flop into its domain's chain by metal.
