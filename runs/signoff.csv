@@ -43,3 +43,31 @@ mdu_eco2,setup_slack_ns,0.26799
 mdu_eco2,synth_cells,44884
 mdu_eco2,timed_endpoints,51965
 mdu_eco2,wire_length_um,4.19745e+06
+mdu_eco3,bench_mb_cycles,2728
+mdu_eco3,cell_area_um2,946035
+mdu_eco3,core_area_um2,2.93597e+06
+mdu_eco3,die_area_um2,3.04275e+06
+mdu_eco3,excepted_endpoints,336
+mdu_eco3,exceptions,16
+mdu_eco3,hold_slack_ns,0.066392
+mdu_eco3,max_delays_ns,7.1428
+mdu_eco3,period_ns,7.1428
+mdu_eco3,power_mw,58.1557
+mdu_eco3,setup_slack_ns,0.267216
+mdu_eco3,synth_cells,44930
+mdu_eco3,timed_endpoints,51965
+mdu_eco3,wire_length_um,4.20361e+06
+mdu_spare,bench_mb_cycles,2728
+mdu_spare,cell_area_um2,946035
+mdu_spare,core_area_um2,2.93597e+06
+mdu_spare,die_area_um2,3.04275e+06
+mdu_spare,excepted_endpoints,336
+mdu_spare,exceptions,16
+mdu_spare,hold_slack_ns,0.066392
+mdu_spare,max_delays_ns,7.1428
+mdu_spare,period_ns,7.1428
+mdu_spare,power_mw,58.1553
+mdu_spare,setup_slack_ns,0.267216
+mdu_spare,synth_cells,44884
+mdu_spare,timed_endpoints,51965
+mdu_spare,wire_length_um,4.20316e+06
