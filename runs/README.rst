@@ -149,6 +149,36 @@ are ideal.
      - 0
      - 0
      - 935,900
+   * - r08a spare stage
+     - 6f00731 and the spare stage
+     - spare stage to GDS and whole sign-off (FAIL: frozen clock_tree)
+     - 0.267
+     - 0
+     - 0.066
+     - 0.273
+     - 0
+     - 0
+     - 946,035
+   * - r08b metal fix, AND-OR
+     - 9409154
+     - metal fix to GDS, whole sign-off stopped (FAIL: electrical fanout)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 946,035
+   * - r08c metal fix
+     - 04c2f1a
+     - metal fix to GDS and whole sign-off (SIGNOFF PASS)
+     - 0.267
+     - 0
+     - 0.066
+     - 0.273
+     - 0
+     - 0
+     - 946,035
 
 Records
 -------
@@ -168,6 +198,9 @@ Records
   r06d the base with the release bars (excerpt r06d_release.txt)
 * r07 the ECO revision with the release bars, and release 1.0
   (r07_release_1_0.rst, excerpt r07_release_eco2.txt)
+* r08 the spare stage and the metal-only revision field of the second
+  stepping (r08_second_stepping.rst, excerpts r08a_spare.txt and
+  r08c_metal.txt, picture images/r08_spare_cells.png)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,
