@@ -556,6 +556,33 @@ changed, or on the RTL of change 1:
 
 On the RTL of change 2 all twelve runs pass.
 
+Change 3: revision field
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Change 3 makes the second stepping's ID read 0x4D445502 by rewiring spare
+cells on the metal layers, so its bench patch checks the reads that a wrong
+fix would spoil. The model holds no register file and has no patch. The
+bench expects the new ID, and a new rule checks that ``apb_prdata`` is 0
+after every ``pclk`` edge that served no read. The register test then reads
+16 unmapped addresses with ``paddr[3:2]`` at 0 (0x010 to 0x800 and eight
+random ones) back to back with the bus, each right after an ID read and
+right after an ID write, writes ID and those addresses and reads SEARCH,
+PICTURE, STATUS or ID after each, and holds the bus idle on those addresses.
+Every read is checked in all 32 bits.
+
+Four wrong fixes, each in a copy of the RTL, fail the config run of the
+patched bench and pass the bench of change 2 with only the ID value changed:
+bit 1 set on writes with ``paddr[3:2]`` at 0, on idle cycles with that
+address, on the edge that ends an ID read, and on an unmapped read right
+after an ID access. A fix that sets bit 1 on every read with ``paddr[3:2]``
+at 0 fails the existing check of unmapped reads as well. On the RTL of
+change 3 all twelve runs pass; the sign-off tool runs the same bench on the
+metal fix's final netlist.
+
+The spare stage keeps change 2's RTL and bench. Its spare cells drive
+nothing, so its equivalence check leaves them out, and the own ECO check
+holds their pins tied.
+
 Mutants of the late changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -658,7 +685,10 @@ Weaknesses
   chosen again. Sixteen of the compare mutants were run in the simulator, the
   others only in the model.
 * With change 2 the runs take 32.2 s of the 40 s that the sign-off tool allows
-  (run with other jobs on the machine), and the ties run 2.5 s of that.
+  (run with other jobs on the machine), and the ties run 2.5 s of that. With
+  change 3 three checks of the bench alone took 33.5, 38.1 and 41.4 s with
+  other jobs on the machine, so the tool's note on slow gate simulation and
+  mutants can appear; the new reads add well under a second.
 * The boundary sweeps take one record for each point, and inside the windows
   of the resets and clears the specification allows either outcome, so the
   checks there are that bit 19 clears and stays clear, that records off the
