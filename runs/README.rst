@@ -179,6 +179,26 @@ are ideal.
      - 0
      - 0
      - 946,035
+   * - r09a to r09e make signoff, clean checkout
+     - 4a16f01
+     - base, change 1, ECO revision, spare stage, metal fix to GDS and whole sign-off (SIGNOFF PASS each)
+     - 0.757, 0.277, 0.268, 0.267, 0.267
+     - 0
+     - 0.066 each
+     - 0.050, 0.222, 0.273, 0.273, 0.273
+     - 0
+     - 0
+     - 892,705, 935,151, 935,900, 946,035, 946,035
+   * - r10 metal fix, release bars
+     - 4a16f01 layout of r09
+     - whole sign-off with --release (SIGNOFF PASS)
+     - 0.267
+     - 0
+     - 0.066
+     - 0.273
+     - 0
+     - 0
+     - 946,035
 
 Records
 -------
@@ -201,6 +221,10 @@ Records
 * r08 the spare stage and the metal-only revision field of the second
   stepping (r08_second_stepping.rst, excerpts r08a_spare.txt and
   r08c_metal.txt, picture images/r08_spare_cells.png)
+* r09 make signoff from a clean checkout of commit 4a16f01, SIGNOFF PASS
+  for all five, and r10 the metal fix with the release bars: release 1.1
+  (r09_release_1_1.rst, excerpts r09a_signoff.txt to r09e_signoff.txt and
+  r10_release_eco3.txt)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,
