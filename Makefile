@@ -51,11 +51,12 @@ signoff-function:
 	signoff run signoff/mdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # The patched sources of each change: their patches apply and their bench passes.
-signoff-function-eco: eco1-src eco2-src eco3-src
+signoff-function-eco: eco1-src eco2-src eco3-src step3-src
 	status=0; \
 	signoff run signoff/mdu_eco1.toml --only lock,design,bench --out build/signoff/function_eco1 || status=1; \
 	signoff run signoff/mdu_eco2.toml --only lock,design,bench --out build/signoff/function_eco2 || status=1; \
 	signoff run signoff/mdu_eco3.toml --only lock,design,bench --out build/signoff/function_eco3 || status=1; \
+	signoff run signoff/mdu_step3.toml --only lock,design,bench --out build/signoff/function_step3 || status=1; \
 	exit $$status
 
 # SIGN-OFF

@@ -1,4 +1,4 @@
-.PHONY: eco1-src eco2-src eco3-src eco1-bench eco2-bench eco3-bench
+.PHONY: eco1-src eco2-src eco3-src step3-src eco1-bench eco2-bench eco3-bench step3-bench
 
 # ECO SOURCES
 # build/ecoN/src holds copies of the sources with the model, RTL and bench patches of changes 1 to N applied in
@@ -10,6 +10,9 @@ ECO_PATCHES_1 = eco/1_tie_bits/model.patch eco/1_tie_bits/rtl.patch eco/1_tie_bi
 ECO_PATCHES_2 = $(ECO_PATCHES_1) eco/2_boundary/model.patch eco/2_boundary/rtl.patch eco/2_boundary/bench.patch
 # Change 3 has no model patch because the model holds no register file.
 ECO_PATCHES_3 = $(ECO_PATCHES_2) eco/3_revision/rtl.patch eco/3_revision/bench.patch
+# The third stepping is a full-layer revision: changes 1 and 2, change 3's bench checks of the ID decode (its RTL
+# patch only sets the second stepping's ID), and the power changes with the ID 0x4D445503.
+ECO_PATCHES_STEP3 = $(ECO_PATCHES_2) eco/3_revision/bench.patch eco/4_power/rtl.patch eco/4_power/bench.patch
 
 # Paths of the copy's design.json made relative to the repository root, and every run given the copy's cases.
 ECO_DESIGN_JSON = import json, sys; \
@@ -54,12 +57,19 @@ build/eco2/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_2))
 build/eco3/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_3))
 	$(call eco_copy,build/eco3,$(ECO_PATCHES_3))
 
+step3-src: build/step3/design.json
+
+build/step3/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_STEP3))
+	$(call eco_copy,build/step3,$(ECO_PATCHES_STEP3))
+
 # Synthesis of a change starts from its copied RTL.
 build/eco1/src/rtl/mdu.v: build/eco1/design.json ;
 
 build/eco2/src/rtl/mdu.v: build/eco2/design.json ;
 
 build/eco3/src/rtl/mdu.v: build/eco3/design.json ;
+
+build/step3/src/rtl/mdu.v: build/step3/design.json ;
 
 # ECO BENCH
 # Each copy runs its own bench script from its own root, so its logs go to build/ecoN/src/build/bench.
@@ -71,3 +81,6 @@ eco2-bench: build/eco2/design.json
 
 eco3-bench: build/eco3/design.json
 	build/eco3/src/scripts/run_bench.sh
+
+step3-bench: build/step3/design.json
+	build/step3/src/scripts/run_bench.sh
