@@ -634,6 +634,43 @@ rest of the rise in CPU time came from other jobs on the machine: the same
 runs of change 2 took 1.5 and 2.5 s (resets) and 5.5 and 7.3 s
 (boundary_core) in the two checks.
 
+Third stepping
+~~~~~~~~~~~~~~
+
+The third stepping's bench patch, ``eco/4_power/bench.patch``, comes after
+the bench patches of changes 1 to 3 (``make step3-src``). It expects the ID
+0x4D445503 and adds one case to the ``cdc`` run. The workload run and its
+cases are unchanged, so the workload that sets the power figure is the
+second stepping's. After the APB reset sweep, the core is reset 26 times,
+each reset falling 80 to 105 ``pclk`` cycles after the release of the one
+before, with no record in flight. Reports follow each other every 11 or 12
+``pclk`` cycles, so the resets meet every phase of a report twice. STATUS
+read 300 ns into each reset must still give the last whole report, with bit
+16 clear. A reset in the last ``pclk`` cycle before a commit clears the
+core's holding register while the receiver still sees the request, so a
+receiver that stages its data in every cycle of the request commits zeros.
+A copy of the RTL with that fault failed the ``cdc`` run at three points of
+the sweep and passed the bench without the new case.
+
+On the stepping's RTL the runs catch 26 of 30 mutants over all modules and
+19 of 20 in control logic, and cover 1,036 of 1,036 lines and 405 of 405
+branches (sign-off tool, mutants and coverage checks, before the layout).
+One mutant of the control draw lies on a new enable. It holds the fill wait
+of the window's write registers open (``mdu_window.v`` line 119) and was
+proved to change no output. The five survivors are the base revision's,
+now numbered 7 (``mdu_window.v`` line 83), 8 (``mdu_handshake_receive.v``
+line 57), 19, 29 (``mdu_sequencer.v`` line 170) and 93. With three banks read
+per group, bank 1 of the bottom field held enabled only refreshes its read
+register. Those pels still reach only idle lanes or invalid differentials,
+and the dual-prime shifter takes no window data outside the reads of the
+opposite field.
+
+We also ran 43 mutants of our own on the new gate enables (each switched on
+by a plusarg in a scratch copy of the RTL). Most were caught. Twelve change
+no output. Six reach an output but no run catches them, and the new case
+answers one of them (the status receiver restaging while busy). The other
+five are listed under Weaknesses.
+
 Bench time
 ~~~~~~~~~~
 
@@ -657,6 +694,10 @@ each revision.
    * - change 2
      - 12
      - 32.2 s
+   * - third stepping
+     - 12
+     - 39.7 s before its bench patch and 49.8 s with it, with other jobs
+       on the machine (the new case adds about 0.2 s)
 
 Weaknesses
 ----------
@@ -689,6 +730,20 @@ Weaknesses
   change 3 three checks of the bench alone took 33.5, 38.1 and 41.4 s with
   other jobs on the machine, so the tool's note on slow gate simulation and
   mutants can appear; the new reads add well under a second.
+* Five faults on the third stepping's new enables change outputs only
+  outside the APB protocol or in windows that no run reaches, and the runs
+  do not catch them: the configuration receiver restaging while busy (an
+  APB reset in one ``clk`` cycle before a commit), the APB access gate
+  without its ``apb_pready`` term (it needs ``apb_psel`` dropped in an
+  access phase), the second entry of the current skid loading on every push
+  (the current store never stalls within a macroblock), and the
+  configuration sender loading its holding register during a transfer, in
+  two forms (a write between the request and the receiver's staging).
+* The third stepping's window reads skip the fourth word of a span by a rule
+  written for ``LANES`` of 4 to 6, and only 4 was simulated.
+* The four-state check cannot see an unknown gate enable: the clock gate's
+  cell model turns an X on the enable into a clock edge, and the outputs
+  stayed known with an X forced onto the new enables.
 * The boundary sweeps take one record for each point, and inside the windows
   of the resets and clears the specification allows either outcome, so the
   checks there are that bit 19 clears and stays clear, that records off the
