@@ -287,3 +287,83 @@ stages were written.
        leaf and a chain, with the reason. The first fix uses no flop.
      - the metal fix's configuration and the integration notes state the
        rule
+
+Review of the third stepping (power recovery)
+---------------------------------------------
+
+The plan's section on the third stepping was reviewed against the requirements, the
+whole plan, the base RTL, the late changes' patches, the second stepping's sign-off
+excerpt, the kit's SRAM figures, the sign-off command's notes on the bench, power and
+lock, and a draft of the stepping's limits, before its RTL was written. The fifteen
+percent and one percent arithmetic of the goals, the gate enables' setup with the gated
+clock up to a full insertion delay early, hold at the gates, shift opening every gate
+through ``scan_en``, the qualified crossing with a gate in it, IR drop, utilization at
+the same outline, the cells ceiling and the ID value were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - PR1
+     - A locked bench leaves no answer to a new surviving mutant. The second
+       stepping catches 26 of 30 mutants against a bar of 85%, so one more
+       survivor fails, and the power changes rewrite the enables of many
+       banks, where mutants will be drawn (change 1's first runs failed in
+       the same way). The ECO revision already has twelve runs, the most that
+       sign-off takes.
+     - high
+     - The stepping's bench patch may add directed cases inside the existing
+       runs. It changes the expected ID, removes or weakens no check, and
+       leaves the workload run and its cases alone.
+     - the stepping's sign-off run (mutants, coverage); the bench patch
+   * - PR2
+     - Three of the first data-activity levers were already in the base and
+       a fourth never acts on the workload: the SRAM wrapper raises the macro
+       enable only on a read or a fill, the row broadcast and the lanes are
+       gated, and every hint of the workload has dual prime on. Meanwhile
+       the fourth bank read of each group is wasted (19 pels from a 4-pel
+       boundary lie in three words), about 1,700 of some 9,200 reads a
+       macroblock at 39 pJ each, and the dual-prime pel shifter toggles on
+       every search read.
+     - high
+     - Read only the banks that hold a group's pels, hold the shifter's
+       inputs outside the dual-prime sweeps rather than per picture, and
+       take the SRAM reads as the largest load only once the breakdown shows
+       it.
+     - power breakdown of both steppings by group and by unit (plan, Power;
+       the stepping's run record)
+   * - PR3
+     - The draft limits named the power run ``test=workload``. The patched
+       copies add ``+cases`` to every run, so the run is named differently in
+       every changed revision, and the power and IR checks would find no
+       run. The limits file is locked.
+     - medium
+     - The locked limits give only the power mode and corner, and the power
+       run is the bench's default, the run named workload.
+     - the stepping's sign-off run names its power run
+   * - PR4
+     - A later metal fix could put a spare flop on a gated leaf. After the
+       power changes most free sinks in the cost, tracker, decision and APB
+       regions lie under gates, and a sticky status flop joined to a leaf
+       under a register gate would be clocked only on those writes and lose
+       every set while scan shift still passes.
+     - medium
+     - A fix joins a spare flop only to a free sink on an ungated leaf, or
+       under a gate whose enable covers every load of the flop. Beside each
+       spare group in those regions an ungated leaf keeps two free sinks
+       within about 100 um.
+     - the stepping's clock report lists the ungated free sinks beside each
+       spare group and fails without them; integration notes, Revisions
+   * - PR5
+     - The power goal could be met partly by running slower: power is the
+       workload's energy over its time, and the throughput goal allows 2,755
+       cycles against 2,728, which lowers power by 1% with no energy saved.
+     - low
+     - A goal on energy per macroblock of at most 962.6 nJ (49.4 mW over
+       2,728 cycles at 7.1428 ns).
+     - the stepping's sign-off goals

@@ -16,6 +16,14 @@ change 3, its revision field, made on the metal layers alone by rewiring
 spares. All have the same ports, pins, outline, power grid, SRAM placement
 and clock tree, so one set of chip-level connections serves every one.
 
+The third stepping (release 1.2) is a full-layer revision laid out again from
+RTL: changes 1 and 2 with clock gates on the quiet register banks, window
+reads of only the banks that hold a group's pels and held inputs of the
+dual-prime pel shifter, to draw less power at the same throughput. It keeps
+the ports, pins, outline, keep-out, macro column and power grid, so the same
+chip-level connections serve it. Its clock tree, cells and timing views are
+its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -23,32 +31,39 @@ and clock tree, so one set of chip-level connections serves every one.
      - base revision
      - ECO revision (release 1.0)
      - second stepping (release 1.1)
+     - third stepping (release 1.2)
    * - tie rule of the trackers
      - on equal cost the earlier candidate
      - on equal cost the candidate with fewer vector bits, then the earlier
+     - as the ECO revision
      - as the ECO revision
    * - STATUS bit 19
      - reads 0, writes to STATUS are ignored
      - boundary bit, write one to clear (interface specification, Window
        boundary)
      - as the ECO revision
+     - as the ECO revision
    * - ID register
      - 0x4D445501
      - 0x4D445501
      - 0x4D445502, so that software can tell it from the first stepping
+     - 0x4D445503
    * - spare cells
      - none
      - none
      - 57 groups of 14 cells named ``spare_g*`` (see the plan, Spare cells
        and metal-only changes)
+     - groups of 14 cells named ``spare_g*`` by the same rule, placed
+       before the clock tree
    * - views
      - ``build/flow/views``
      - ``build/eco2/flow/views``
      - ``build/eco3/flow/views``
+     - ``build/step3/flow/views``
 
 Records, ports, timing budgets and every other register are the same. A
 program whose trackers never see equal costs gets the same records from all
-three.
+four.
 
 Later metal-only fixes of the second stepping rewire spare cells and leave
 every other wire in place. A fix that joins a spare flop to a clock leaf and
@@ -56,6 +71,14 @@ a scan chain excepts exactly those flops in its frozen table (under
 ``except``, with the reason), because the frozen clock tree records each
 clocked instance with its clock driver, and joining the flop changes that
 driver from its tie cell to the leaf buffer. No other name is excepted.
+
+In the third stepping most free sinks in the cost, tracker, decision and APB
+regions lie under clock gates, and a flop on a gated leaf is clocked only
+while that gate is open. A later fix therefore joins a spare flop only to a
+free sink on an ungated leaf, or to one under a gate whose enable covers
+every load of the flop. Beside each spare group in those regions an ungated
+leaf keeps two free sinks within about 100 um, and the clock report of the
+stepping lists them.
 
 Clocks and resets
 -----------------

@@ -504,9 +504,10 @@ An access to an address outside the table ends with ``apb_pslverr`` and reads
      - ID
      - 31:0
      - RO
-     - 0x4D445501 or 0x4D445502
+     - 0x4D445501, 0x4D445502 or 0x4D445503
      - block identity and revision. Bits 1:0 are the revision field, 1 in
-       the base revision and 2 in the second stepping from release 1.1
+       the base revision, 2 in the second stepping from release 1.1 and 3
+       in the third stepping
    * - 0x004
      - SEARCH
      - 7:0

@@ -558,3 +558,245 @@ only two more gate inputs within the fanout limit of 8, which rules out the
 AND-OR with both AND inputs on D30. A later fix that joins a spare flop to a
 clock leaf takes the leaf with a free sink nearest to it and stitches the
 flop into its domain's chain by metal.
+
+Third stepping: power recovery
+------------------------------
+
+The chip's power budget needs the unit to draw 15% less at full rate, so the
+third stepping (release 1.2) is a full-layer revision built from RTL. Its
+RTL is the base RTL with changes 1 and 2, the ID 0x4D445503 and the power
+changes below, applied by make to a copy as patches, like the late changes.
+It is laid out in its own build folder by the base's scripts, with the same
+outline, pins, keep-out, macro column and power grid. Settings that differ
+for it are selected by the revision, and the five earlier layouts still
+build and sign off as they are.
+
+The targets are the base's, plus three goals: power at most 49.4 mW (the
+second stepping's 58.16 mW less 15%), energy per macroblock at most
+962.6 nJ (49.4 mW over 2,728 cycles at 7.1428 ns, so that running slower
+earns nothing) and at most 2,755 cycles a macroblock. Power is taken in
+``func`` at the typical corner on the bench's workload run.
+
+Power of the second stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured first. The sign-off run of the metal fix from a clean checkout
+(run r09e) gives each instance's power on the workload, 472 us or 66,088
+cycles of ``clk`` and 24 macroblocks. ``make power-breakdown`` splits it
+by group, register bank, clock subtree and SRAM function, and runs the
+workload on the RTL copy with a counter on each register's load to give
+each bank's enable duty. Every figure in this section is from run r09e.
+
+.. list-table:: Power by group, run r09e (mW)
+   :header-rows: 1
+
+   * - group
+     - internal
+     - switching
+     - leakage
+     - total
+   * - clock network (buffers, inverters, gates)
+     - 7.700
+     - 7.081
+     - 0.001
+     - 14.782
+   * - sequential (7,533 flops)
+     - 25.607
+     - 1.674
+     - 0.005
+     - 27.287
+   * - combinational
+     - 1.897
+     - 4.885
+     - 0.006
+     - 6.788
+   * - macro (11 SRAMs)
+     - 9.215
+     - 0.083
+     - 0.001
+     - 9.299
+   * - total
+     - 44.419
+     - 13.724
+     - 0.013
+     - 58.156
+
+Flops and their clock draw 72% of the power, and most of it is clock-pin
+power of flops whose data does not change. A flop whose clock runs on every
+edge draws 5 to 6 uW even when its value never changes (``u_decide.dec_data``,
+128 flops, 0.66 mW), and a stopped one about 0.6 uW. The ungated part of
+the ``clk`` tree, 818 cells over 3,456 sinks, draws 11.3 mW of the 14.8.
+
+.. list-table:: Largest register banks, run r09e
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - mW
+     - clock
+     - Q changes a cycle
+     - enable duty
+   * - ``u_cost``, registers under 16 flops
+     - 649
+     - 3.56
+     - free
+     - 0.002
+     - 0.98 (most have no enable)
+   * - ``u_window.top_data``, ``bottom_data``
+     - 512
+     - 3.62
+     - free
+     - 0.107
+     - 1 (no enable)
+   * - ``u_sequencer``, registers under 16 flops
+     - 234
+     - 1.36
+     - free
+     - 0.043
+     - 0.55
+   * - ``u_window.write_data``
+     - 256
+     - 1.31
+     - free
+     - 0.006
+     - 0.017
+   * - ``u_align.aligned``, ``current``
+     - 280
+     - 2.20
+     - gated
+     - 0.26
+     - 0.96
+   * - ``u_decide``, registers under 16 flops
+     - 212
+     - 1.08
+     - free
+     - 0.001
+     - 0.70
+   * - ``u_decide.spare_data``, ``dec_data``
+     - 256
+     - 1.43
+     - free
+     - 0.000
+     - 0.000
+   * - four lanes' ``pair_sum``
+     - 288
+     - 2.24
+     - gated
+     - 0.24
+     - 0.86 to 0.96
+   * - ``u_cost.g_lane[*]`` stage registers
+     - 236
+     - 1.30
+     - free
+     - 0.018
+     - 1 (no enable)
+   * - loader skids (window, current)
+     - 256
+     - 1.25
+     - free
+     - 0.007
+     - 0.006 to 0.035
+   * - ``u_current.read_data0/1``, ``write_data``
+     - 192
+     - 0.94
+     - free
+     - 0.003
+     - 0.012 to 1
+   * - ``u_dual_prime`` stages
+     - 1,142
+     - 0.73
+     - gated
+     - 0.005
+     - 0.022
+
+Of the combinational 6.8 mW, the cones into the aligner, the lanes and the
+dual-prime stages take 4.6 mW. The dual-prime pel shifter's cones into
+``u_dual_prime.line`` and ``prediction`` take 0.96 mW, though those stages
+load on 2.2% of the cycles, because the shifter sits on the window read
+registers and follows every search read.
+
+The window store is the largest single load by access count: 9,623 search
+reads a macroblock at 39.05 pJ are 19.1 mW of the 20.7 mW that the eleven
+SRAMs draw by the kit's read and write energies. The sign-off power figure
+counts them at 9.3 mW, because the timer weighs each macro clock condition
+by the product of the enable and read enable probabilities as if they were
+independent, while the read enable is high only with the enable. It counts
+about P(enable) of the reads, P being near 0.5, so a cut of a share r of
+the reads shows in it as about 2r of the timer's macro power rather than r
+of the counted energy. We keep both figures. The limit judges the sign-off
+figure, and the counted one is the physical estimate.
+
+Levers and expected savings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown puts the power in free-running clock pins, so clock gates come
+first. The expected savings below were derived from run r09e before the
+first layout.
+
+* Clock gates on free-running banks. The scan flop has no enable, so
+  synthesis builds an enabled register as a flop with a mux on D that clocks
+  on every edge. About 2,250 free-running ``clk`` flops that load rarely,
+  the decision unit's configuration, position, stage and output registers,
+  the loader skids, the current store's read and write registers, the cost
+  unit's per-macroblock constants, stage registers and dual-prime set-up,
+  and the combine unit's indices, get gates of their own, and the trackers'
+  input registers get gates inside the present tracker gates. At 4.7 uW
+  saved per stopped flop and duties of 0.1% to 12%, the flops save about
+  10 mW, and the leaf buffers and wires below the gates, about 60% of the
+  ungated tree's 11.3 mW in proportion to the sinks they drive, about 4 mW
+  more. The APB block's ``pclk`` registers gain about 0.2 mW.
+* Window registers. The read registers (512 flops) load on an edge after a
+  read of their bank, and the fill data registers (256) on a fill of their
+  bank. Gating each bank's 64 bits by a flop that marks the read, or by the
+  fill enable, saves about 1.4 mW on the read registers (read duty 0.33 to
+  0.49) and 1.2 mW on the fill data, with about 1 mW more in the tree.
+* Window reads (review finding PR2). With four lanes a group's 19 pels start
+  on a 4-pel boundary and lie in three 8-pel words, so only the banks that
+  hold them are read. A same-parity row takes 16 pels, and an opposite
+  line 18, which need the fourth word only when the line starts on the last
+  pel of a word, so the sequencer tells the window when to read it. That
+  removes about 1,700 of the 9,623 reads a macroblock, 3.4 mW of counted
+  energy and, by the timer's model, about 2.9 mW of the sign-off figure.
+  Data of a bank that was not read reaches only pels that no valid lane
+  uses.
+* Dual-prime shifter. Its input ring takes the read registers only on an
+  opposite read and is zero otherwise, so it is held outside the dual-prime
+  sweeps and not per picture, since the workload has dual prime on in every
+  picture. That saves most of its 0.96 mW.
+* Sizing after routing. Cells off the critical paths are downsized where
+  setup and hold allow, and repair buffers are held to what timing needs,
+  for a few tenths of a milliwatt.
+
+Together that is about 21 mW, or about 37 mW for the stepping, with the
+gate estimates the least certain by perhaps a third. The macro enables, the
+row broadcast's gate and the lanes' valid gating are in the base already
+and stay.
+
+Each new gate is an sg13g2_slgcp_1 behind ``mdu_clock_gate`` with
+``scan_en`` on its test enable, so shift opens every gate. Its enable comes
+from a flop or one or two levels of logic, because the gate's latch closes
+at the gate's own clock, which runs ahead of the leaves by the delay of the
+subtree below it. A register whose loads become rarer holds a value that
+no output reads until its next load, so the outputs stay bit-exact while
+the register values between macroblocks may differ from the second
+stepping's. The gated registers keep their resets, and each gate over reset
+registers also opens while its reset is low.
+
+Clock tree and spare sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate drives its subtree's top, so a stopped bank also stops the leaf
+buffers below it, and the flops of one gate are clustered so that its
+leaves are full. Leaves keep at most 8 sinks, and 6 in the cost, tracker,
+decision and APB regions. The SRAM branch, the skew aim of 150 ps and the
+insertion aim of 2 ns stay.
+
+The stepping carries spares by the second stepping's rule, placed in its
+own flow after placement and before the tree. Most free sinks in the cost,
+tracker, decision and APB regions then sit under gates, and a flop on a
+gated leaf is clocked only while its gate is open (review finding PR4). A
+metal-only fix therefore joins a spare flop to a free sink on an ungated
+leaf, or under a gate whose enable covers every load of the new flop, and
+beside each spare group in those four regions an ungated leaf keeps two
+free sinks within about 100 um. The flow makes sure of it after the tree,
+and the clock report lists those sinks.
