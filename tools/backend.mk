@@ -9,3 +9,10 @@ CTS_TREE_ARGS = -max_skew 0.1
 # endpoints once brought 2,498 resized cells, 667 buffers and 1,590 rebuilt cones. Only the failing paths' cells
 # change with -few_cells.
 ROUTE_REPAIR_ARGS = -few_cells
+
+# HOLD REPAIR AFTER THE REPAIR STAGE
+# The layout tool also pads endpoints that meet hold narrowly, for coupling it assumes: on the third stepping's
+# global routes that took 714 buffers where 72 mended every miss. The stepping, built for power, repairs misses only.
+ifeq ($(REVISION),step3)
+HOLD_REPAIR_ARGS = -hold_missed_only
+endif
