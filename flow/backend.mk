@@ -4,7 +4,8 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 FINAL = $(FLOW_BUILD)/final
-BACKEND_ENV = $(PNR_ENV) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" ROUTE_REPAIR_ARGS="$(ROUTE_REPAIR_ARGS)"
+BACKEND_ENV = $(PNR_ENV) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" ROUTE_REPAIR_ARGS="$(ROUTE_REPAIR_ARGS)" \
+	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 MODES = func shift capture
 
 # A stage that fails still writes its database for debugging; the target goes, so that make runs it again.

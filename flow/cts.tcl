@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 4_place
+set start 4_place
+if {[info exists tree_start]} {
+    set start $tree_start
+}
+read_stage $start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
@@ -198,8 +202,13 @@ foreach inst [$block getInsts] {
 }
 set zone_roots {}
 set zone_sources {}
+set gate_roots {}
+set gate_clocks {}
 set index 0
 foreach source $sources {
+    set registers [llength [lsearch -all -inline -not [lmap term [$source getITerms] {
+        expr {[is_register [$term getInst]] ? 1 : 0}
+    }] 0]]
     foreach zone $zones {
         lassign $zone x_low y_low x_high y_high root_x root_y
         set terms {}
@@ -211,6 +220,18 @@ foreach source $sources {
             }
         }
         if {![llength $terms]} continue
+
+        # A gate whose registers all lie in one zone moves to the zone's opening and roots its tree there, which
+        # saves the zone root's stage on the latest branches of the tree.
+        if {[info exists gate_at_zone] && $source ne $clock_net && [llength $terms] == $registers} {
+            set gate [[$source getFirstOutput] getInst]
+            place_cell $gate $root_x $root_y
+            lappend gate_roots $gate
+            lappend gate_clocks [[$gate findITerm CLK] getNet]
+            [$gate findITerm CLK] disconnect
+            puts "CTS: [$gate getName] roots [llength $terms] flops at the opening of its zone"
+            continue
+        }
         set root [new_buffer sg13g2_buf_16 clk_zone$index clk_zone${index}_tree $root_x $root_y]
         set net [[$root findITerm X] getNet]
         foreach term $terms {
@@ -224,13 +245,25 @@ foreach source $sources {
     }
 }
 global_connect
-clock_tree_synthesis -clk_nets [lmap root $zone_roots { [[$root findITerm X] getNet] getName }] \
+set zone_nets [lmap root $zone_roots { [[$root findITerm X] getNet] getName }]
+foreach gate $gate_roots {
+    lappend zone_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $zone_nets \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 6 {*}$tree_args
 
 # The zone trees below their roots are held as built: left free, the register tree copies the roots into the zones
 # and splits their trees.
 set zone_cells {}
 set next $zone_roots
+foreach gate $gate_roots {
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[$term getMTerm] getIoType] eq "INPUT" && [is_buffer [$term getInst]]} {
+            lappend next [$term getInst]
+            lappend zone_cells [[$term getInst] getName]
+        }
+    }
+}
 while {[llength $next]} {
     set inst [lindex $next 0]
     set next [lrange $next 1 end]
@@ -245,6 +278,9 @@ set_dont_touch [get_cells $zone_cells]
 foreach root $zone_roots source $zone_sources {
     [$root findITerm A] connect $source
 }
+foreach gate $gate_roots source $gate_clocks {
+    [$gate findITerm CLK] connect $source
+}
 
 # REGISTER TREES
 # The column is closed to the register tree's own buffers while it is built, so that the tree reaches the zone roots
@@ -253,6 +289,10 @@ foreach root $zone_roots source $zone_sources {
 # neighbours, so a bound for those regions alone would mean splitting full leaves after the tree. Six everywhere
 # costs fewer buffers than that, and keeps the kit's fanout limit of 8 clear.
 set column_box [odb::dbBlockage_create $block $column_west [lindex $macros 0 1] $column_east [lindex $macros end 2]]
+if {[info exists spare_leaf_free]} {
+    source [file join [file dirname [info script]] spare_leaves.tcl]
+    spare_reserves
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 6 {*}$tree_args
 odb::dbBlockage_destroy $column_box
@@ -269,6 +309,11 @@ foreach inst [$block getInsts] {
     incr mended
 }
 puts "CTS: $mended clock gates given a leaf buffer"
+
+# FREE SINKS BESIDE THE SPARES
+if {[info exists spare_leaf_free]} {
+    spare_leaves
+}
 
 # SRAM CLOCK BRANCH
 # A trunk up the column's east edge drives a buffer at the mouth of each pin channel, which drives the SRAM clock
@@ -320,9 +365,11 @@ if {[catch {check_placement -verbose -report_file_name $build/5_cts_placement.rp
 estimate_parasitics -placement
 
 # TREE SUMMARY
+# Spare buffers have their outputs open.
 set buffers 0
 foreach inst [$block getInsts] {
-    if {[is_buffer $inst] && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
+    if {![is_buffer $inst] || [[$inst findITerm X] getNet] eq "NULL"} continue
+    if {[[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
         incr buffers
     }
 }

@@ -199,7 +199,11 @@ proc trim_subtree {inst bounds} {
 proc trim_clock {} {
     set root [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
     set times [lsort -real [clock_subtree $root]]
-    set bounds [lmap share {0.01 0.5 0.99} { lindex $times [expr {int($share * [llength $times])}] }]
+    set shares {0.01 0.5 0.99}
+    if {[info exists ::trim_shares]} {
+        set shares $::trim_shares
+    }
+    set bounds [lmap share $shares { lindex $times [expr {int($share * [llength $times])}] }]
     puts [format "ECO: clk flops at %.3f to %.3f ns at the slow corner, middle 98%% %.3f to %.3f ns" \
         [lindex $times 0] [lindex $times end] [lindex $bounds 0] [lindex $bounds 2]]
     set changes [trim_subtree $root $bounds]
@@ -207,12 +211,21 @@ proc trim_clock {} {
     return $changes
 }
 
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_args $::env(HOLD_REPAIR_ARGS)
+}
+
 # CLOCK TREE
 set trim_count 0
 set violations {0 0}
 extract_corners 8_eco_before
 slack_summary "ECO before, func"
-foreach round {1 2 3} {
+set rounds {1 2 3}
+if {[info exists trim_rounds]} {
+    set rounds $trim_rounds
+}
+foreach round $rounds {
     begin_edits
     if {![trim_clock]} {
         global_route -end_incremental -allow_congestion
@@ -223,6 +236,11 @@ foreach round {1 2 3} {
 }
 slack_summary "ECO after the clock trim, func"
 
+# POWER RECOVERY
+if {[info exists power_setup_margin]} {
+    source [file join [file dirname [info script]] eco_power.tcl]
+}
+
 # FUNCTIONAL MODE
 begin_edits
 set edits 0
@@ -231,7 +249,7 @@ if {[missed max]} {
     incr edits
 }
 if {[missed min]} {
-    repair_timing -hold -hold_margin 0.0
+    repair_timing -hold -hold_margin 0.0 {*}$hold_args
     incr edits
 }
 
@@ -240,7 +258,7 @@ if {[missed min]} {
 read_sdc -mode shift constraints/mdu_shift.sdc
 slack_summary "ECO before, shift"
 if {[missed min]} {
-    repair_timing -hold -hold_margin 0.0
+    repair_timing -hold -hold_margin 0.0 {*}$hold_args
     incr edits
 }
 if {$edits} {

@@ -53,6 +53,13 @@ while {$high - $low > 0.01} {
 set rows [expr {int(round(($high - 2 * $margin_y) / $row_height))}]
 set sites [expr {int(round(($aspect_ratio * $high - 2 * $margin_x) / $site_width))}]
 
+# A revision that keeps an earlier outline gives the die instead.
+if {[info exists die_size]} {
+    lassign $die_size given_width given_height
+    set rows [expr {int(round(($given_height - 2 * $margin_y) / $row_height))}]
+    set sites [expr {int(round(($given_width - 2 * $margin_x) / $site_width))}]
+}
+
 # The macro column sets a floor on the height: below it the rule cannot hold and the die grows instead.
 set macro_heights {}
 foreach inst [$block getInsts] {

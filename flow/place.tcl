@@ -175,7 +175,16 @@ foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
 
 # GLOBAL PLACEMENT
 # The first pass ignores timing: the scan chains are not stitched yet, and their order follows this placement.
-global_placement -density $placement_density
+# A revision may have it swell cells where the global routes crowd, judged with the router's layers and capacity.
+set spread_args {}
+if {[info exists routability_args]} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+    foreach {layer share} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    set spread_args $routability_args
+}
+global_placement -density $placement_density {*}$spread_args
 
 # SCAN CHAINS
 stitch_scan_chains $clk_chains $pclk_chains

@@ -68,6 +68,10 @@ set repair_args {}
 if {[info exists ::env(ROUTE_REPAIR_ARGS)]} {
     set repair_args $::env(ROUTE_REPAIR_ARGS)
 }
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_args $::env(HOLD_REPAIR_ARGS)
+}
 set setup_missed [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]]
 set hold_missed [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1]]
 if {$setup_missed || $hold_missed} {
@@ -76,7 +80,7 @@ if {$setup_missed || $hold_missed} {
         repair_timing -setup -setup_margin 0.0 {*}$repair_args
     }
     if {$hold_missed} {
-        repair_timing -hold -hold_margin 0.0
+        repair_timing -hold -hold_margin 0.0 {*}$hold_args
     }
     detailed_placement
     set overflow [routed_overflow -end_incremental -allow_congestion -verbose \

@@ -26,3 +26,9 @@ set pin_layers {Metal2 Metal3}
 # SCAN
 set clk_chains 8
 set pclk_chains 1
+
+# REVISION
+# A revision's own values follow the base's, from flow/settings_REVISION.tcl (REVISION=step3).
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
+    source [file join [file dirname [info script]] settings_$::env(REVISION).tcl]
+}

@@ -8,6 +8,21 @@ set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
+# START
+# The start is a routed database (the second stepping, after change 2) or a placed one (the third stepping, ahead
+# of its clock tree). Only a routed start has its new nets routed here.
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set stage 8_eco
+if {[info exists ::env(SPARE_STAGE)]} {
+    set stage $::env(SPARE_STAGE)
+}
+
 # GROUP CONTENTS
 # Each group holds the gates that a typical fix takes, one scan flop of the design's type, and the tie cells that
 # hold every input low. Up to 8 inputs share a tie cell, the kit's fanout limit, so 24 inputs take three.
@@ -132,7 +147,9 @@ foreach inst $start_cells {
         lappend locked $inst
     }
 }
-global_route -start_incremental
+if {$routed} {
+    global_route -start_incremental
+}
 
 set spares {}
 set flops {}
@@ -193,14 +210,16 @@ puts [format "Spare: %d cells, %.0f um2, farthest %.1f um from its group's point
 
 # ROUTING
 # The tie nets are new. Wires that the new cells block are taken up again by the router.
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/8_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
-set markers [detailed_route_num_drvs]
-check_antennas -report_file $build/8_eco_antenna.rpt
-set antennas [ant::antenna_violation_count]
-puts "Spare: $markers router violations, $antennas antenna violations"
-if {$markers || $antennas} {
-    fault "the spare route left $markers router violations and $antennas antenna violations"
+if {$routed} {
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $build/${stage}_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
+    set markers [detailed_route_num_drvs]
+    check_antennas -report_file $build/${stage}_antenna.rpt
+    set antennas [ant::antenna_violation_count]
+    puts "Spare: $markers router violations, $antennas antenna violations"
+    if {$markers || $antennas} {
+        fault "the spare route left $markers router violations and $antennas antenna violations"
+    }
 }
 
 # MOVES
@@ -221,5 +240,5 @@ if {$moved || $removed} {
 
 puts "Spare: [expr {[clock seconds] - $started}] s"
 
-write_stage 8_eco
+write_stage $stage
 finish_checks spare

@@ -176,16 +176,20 @@ def check_utilization(report, design, settings, masters, cells, macros):
     rule = (cells + macros) / usable
     report.note(f"Die {width:.2f} x {height:.2f} um, synthesized cells {cells:.0f} um2, macros {macros:.0f} um2, "
                 f"utilization {100 * rule:.2f}% (target {100 * settings['target_utilization']:.0f}%)")
+    if "die_size" in settings:
+        given = [float(value) for value in settings["die_size"].split()]
+        if abs(width - given[0]) > 0.005 or abs(height - given[1]) > 0.005:
+            report.fault(f"the die is {width:.2f} x {height:.2f} um, not the given {given[0]:.2f} x {given[1]:.2f} um")
     column = sum(masters[name][1] for name, place in design["components"].values() if masters[name][3])
     column += 6 * settings["pin_channel"] + 5 * settings["pair_gap"]
     floor_height = math.ceil((column + 4 * settings["pin_channel"]) / settings["row_height"]) * settings["row_height"]
     at_floor = abs(height - 2 * margin_y - floor_height) < settings["row_height"] / 2
-    # One row or one site of rounding moves the share by under 0.3%.
-    if not at_floor and abs(rule - settings["target_utilization"]) > 0.005:
+    # One row or one site of rounding moves the share by under 0.3%. A given die is held to its size instead.
+    if "die_size" not in settings and not at_floor and abs(rule - settings["target_utilization"]) > 0.005:
         report.fault(f"the die gives {100 * rule:.2f}% for the synthesized cells, not {100 * settings['target_utilization']:.0f}%")
-    if not at_floor and abs(width / height - settings["aspect_ratio"]) > 0.01:
+    if "die_size" not in settings and not at_floor and abs(width / height - settings["aspect_ratio"]) > 0.01:
         report.fault(f"aspect ratio {width / height:.3f}, not {settings['aspect_ratio']}")
-    if at_floor and rule > settings["target_utilization"]:
+    if "die_size" not in settings and at_floor and rule > settings["target_utilization"]:
         report.fault("the die stands at the macro column's floor but is fuller than the rule")
     placed = sum(masters[name][0] * masters[name][1] for name, place in design["components"].values()
                  if place and not name.startswith("sg13g2_fill") and not name.startswith("sg13g2_decap"))
@@ -329,7 +333,7 @@ class Netlist:
         return self.masters[self.master(inst)][2].get(pin)
 
     def is_repeater(self, inst):
-        return re.match(r"sg13g2_(buf|inv)_", self.master(inst)) is not None
+        return re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_", self.master(inst)) is not None
 
     def output_net(self, inst):
         for pin in ("X", "Y"):
@@ -384,9 +388,11 @@ class Netlist:
         return None
 
 
-def check_chains(report, design, masters, settings):
+def check_chains(report, design, masters, settings, spare_prefix):
     netlist = Netlist(design, masters)
     flops = {name for name, (master, place) in design["components"].items() if master.startswith("sg13g2_sdfrbpq_")}
+    spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix)}
+    flops -= spares
     plain = [name for name, (master, place) in design["components"].items()
              if re.match(r"sg13g2_(dfrbp|dfrbpq|sdfrbp|sdfbbp)_", master)]
     if plain:
@@ -404,7 +410,7 @@ def check_chains(report, design, masters, settings):
             scan_pins, ports = netlist.reach(net)
             if end_port in ports:
                 break
-            fresh = [inst for inst in scan_pins if inst not in seen]
+            fresh = [inst for inst in scan_pins if inst not in seen and inst not in spares]
             if len(fresh) != 1:
                 chain = []
                 break
@@ -426,10 +432,49 @@ def check_chains(report, design, masters, settings):
     missing = flops - seen
     if missing:
         report.fault(f"{len(missing)} scan cells are on no chain, such as {sorted(missing)[0]}")
+    for name in sorted(spares):
+        for pin in ("CLK", "SCD", "SCE", "D", "RESET_B"):
+            source = netlist.source(netlist.pin_net.get((name, pin)))
+            if not source or not netlist.master(source[0]).startswith("sg13g2_tielo"):
+                report.fault(f"spare flop {name} has {pin} on {source[0] if source else 'no driver'}, not a tie cell")
+                break
+        if netlist.pin_net.get((name, "Q")) in netlist.drivers:
+            scan_pins, ports = netlist.reach(netlist.pin_net[(name, "Q")])
+            if scan_pins or ports:
+                report.fault(f"spare flop {name} drives a chain")
     clk_lengths = [lengths[i] for i in range(int(settings["clk_chains"])) if i in lengths]
     if clk_lengths and max(clk_lengths) - min(clk_lengths) > 1:
         report.fault(f"clk chains are not balanced: {clk_lengths}")
     report.note(f"Scan: {len(lengths)} chains, lengths {[lengths.get(i) for i in range(count)]}")
+
+
+def check_spares(report, design, masters, prefix):
+    """Spare cells lie outside the macro column with its pin channels, widened by 10 um."""
+    dbu = design["dbu"]
+    boxes = []
+    for name, (master, place) in design["components"].items():
+        if masters[master][3] and place:
+            width, height = masters[master][0] * dbu, masters[master][1] * dbu
+            boxes.append((place[0], place[1], place[0] + width, place[1] + height))
+    if not boxes:
+        report.fault("no macro column found for the spare cells")
+        return
+    margin = 10 * dbu
+    column = (min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
+              max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin)
+    spares = {name: value for name, value in design["components"].items() if name.startswith(prefix)}
+    groups = {re.match(rf"{re.escape(prefix)}(g\d+)_", name).group(1) for name in spares
+              if re.match(rf"{re.escape(prefix)}(g\d+)_", name)}
+    for name, (master, place) in sorted(spares.items()):
+        if not place:
+            report.fault(f"spare cell {name} is not placed")
+            continue
+        width, height = masters[master][0] * dbu, masters[master][1] * dbu
+        if overlaps((place[0], place[1], place[0] + width, place[1] + height), column):
+            report.fault(f"spare cell {name} lies in the macro column or its pin channels")
+    report.note(f"Spares: {len(spares)} cells in {len(groups)} groups")
+    if not spares:
+        report.fault(f"no spare cells named {prefix}*")
 
 
 def check_layers(report, design, settings, via_layers):
@@ -452,11 +497,15 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed mdu layout against the floorplan and the scan plan.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings file, flow/settings.tcl by default; a later one overrides an earlier")
+    parser.add_argument("--spares", default="", help="name prefix of spare cells, which stay off the chains")
     args = parser.parse_args()
 
     report = Report()
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     masters, via_layers = read_lefs(LEF_FILES)
     cells, macros = netlist_area(args.netlist, masters)
     design = read_def(args.def_file)
@@ -465,7 +514,9 @@ def main():
     area = check_keepout(report, design, settings, masters, via_layers, width, height)
     check_pins(report, design, settings, area)
     check_macros(report, design, masters, settings)
-    check_chains(report, design, masters, settings)
+    check_chains(report, design, masters, settings, args.spares)
+    if args.spares:
+        check_spares(report, design, masters, args.spares)
     check_layers(report, design, settings, via_layers)
 
     if report.faults:

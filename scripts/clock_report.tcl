@@ -80,6 +80,7 @@ proc is_register {inst} {
 }
 
 set tree_nets {}
+set gated_nets {}
 foreach port {clk pclk} {
     set next [list [[$block findBTerm $port] getNet]]
     while {[llength $next]} {
@@ -90,17 +91,22 @@ foreach port {clk pclk} {
             if {[[$term getMTerm] getIoType] ne "INPUT"} continue
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
+            set gate 0
             if {[string match sg13g2_buf_* $master]} {
                 set out [[$inst findITerm X] getNet]
             } elseif {[string match sg13g2_inv_* $master]} {
                 set out [[$inst findITerm Y] getNet]
             } elseif {[string match sg13g2_*lgcp_* $master] && [[$term getMTerm] getName] eq "CLK"} {
                 set out [[$inst findITerm GCLK] getNet]
+                set gate 1
             } else {
                 continue
             }
             if {$out ne "NULL" && ![dict exists $tree_nets $out]} {
                 lappend next $out
+                if {$gate || [dict exists $gated_nets $net]} {
+                    dict set gated_nets $out 1
+                }
             }
         }
     }
@@ -173,6 +179,97 @@ dict for {region figures} $regions_room {
     }
 }
 note "$mode leaves: [join $text {, }]"
+
+# FREE SINKS BESIDE THE SPARES
+# With SPARE_PREFIX set, every spare group in the cost, tracker, decision or APB region, where at least 5 of their
+# registers lie within 100 um of its flop, needs an ungated leaf with 2 sinks free under the region limit within
+# 100 um of the flop (Manhattan, to the leaf's driver). A later metal fix joins a spare flop there, since a flop
+# under a clock gate is clocked only while the gate is open.
+proc box_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+if {[info exists ::env(SPARE_PREFIX)]} {
+    set spare_prefix $::env(SPARE_PREFIX)
+    set dbu [$block getDbUnitsPerMicron]
+    set spare_reach [expr {100.0 * $dbu}]
+    set spare_free 2
+    set spare_registers 5
+    set unit_registers {}
+    set spare_flops {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ${spare_prefix}g*_flop $name]} {
+            lappend spare_flops $inst
+        } elseif {[is_register $inst] && [region_of $name] ne ""} {
+            lappend unit_registers [list {*}[box_center $inst] [region_of $name]]
+        }
+    }
+    set ungated {}
+    dict for {net port} $tree_nets {
+        if {[dict exists $gated_nets $net]} continue
+        set driver ""
+        set loads 0
+        set registers 0
+        foreach term [$net getITerms] {
+            if {[[$term getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$term getInst]
+            } else {
+                incr loads
+                if {[is_register [$term getInst]]} {
+                    incr registers
+                }
+            }
+        }
+        # A buffer that drives nothing yet is a leaf kept in reserve beside a group without ungated registers.
+        if {$driver ne "" && ($registers || (!$loads && [string match sg13g2_buf_* [[$driver getMaster] getName]]))} {
+            lappend ungated [list $net $port $driver $loads]
+        }
+    }
+    set groups 0
+    foreach flop [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $spare_flops] {
+        set group [string range [$flop getName] 0 end-5]
+        lassign [box_center $flop] x y
+        set near {}
+        foreach entry $unit_registers {
+            lassign $entry ux uy region
+            if {abs($ux - $x) <= $spare_reach && abs($uy - $y) <= $spare_reach} {
+                dict incr near $region
+            }
+        }
+        set count [tcl::mathop::+ 0 {*}[dict values $near]]
+        if {$count < $spare_registers} continue
+        incr groups
+        set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $near] 0]
+        set best ""
+        set qualified 0
+        foreach leaf $ungated {
+            lassign $leaf net port driver loads
+            lassign [box_center $driver] dx dy
+            set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+            set free [expr {$region_leaf_limit - $loads}]
+            if {$gap > $spare_reach || $free < $spare_free} continue
+            incr qualified
+            if {$best eq "" || $gap < [lindex $best 3]} {
+                set best [list $net $port $free $gap]
+            }
+        }
+        if {$best eq ""} {
+            miss "$mode $group ($region region, $count registers near): no ungated leaf with $spare_free free sinks\
+                within 100 um"
+            continue
+        }
+        lassign $best net port free gap
+        note [format "%s %s (%s region, %d registers near): ungated leaf %s of %s, %d free sinks at %.0f um,\
+            %d such leaves within 100 um" $mode $group $region $count [$net getName] $port $free \
+            [expr {$gap / $dbu}] $qualified]
+    }
+    note "$mode spare groups: $groups in the cost, tracker, decision and APB regions of [llength $spare_flops]"
+    if {![llength $spare_flops]} {
+        miss "$mode: no spare flops named ${spare_prefix}g*_flop"
+    }
+}
 
 # ARRIVALS
 # Each register's arrival is the middle of its early and late arrival, that is without the OCV derates.

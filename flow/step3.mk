@@ -1,0 +1,76 @@
+.PHONY: step3 step3-clock step3-scan step3-check step3-xcheck step3-equiv step3-image step3-own
+
+# THIRD STEPPING
+# The stepping is built from its patched RTL in build/step3/src/rtl by the base's stages in a folder of its own.
+# REVISION=step3 selects its settings in flow/settings_step3.tcl: the base's outline, spare groups after placement,
+# free sinks beside them after the tree and power recovery in the ECO stage.
+STEP3 = build/step3
+STEP3_FLOW = build/step3/flow
+STEP3_RTL = $(sort $(wildcard $(STEP3)/src/rtl/*.v))
+
+# The copy's file list goes down unexpanded, so that the synthesis rule of flow/flow.mk, read before this file,
+# finds the files when the copy is there.
+STEP3_MAKE = REVISION=step3 $(MAKE) --no-print-directory FLOW_BUILD=$(STEP3_FLOW) \
+	RTL_FILES='$$(sort $$(wildcard $(STEP3)/src/rtl/*.v))'
+
+step3: step3-src
+	$(STEP3_MAKE) $(STEP3_FLOW)/final/mdu.gds
+
+# The views and the own checks below build the stepping first.
+ifneq ($(FLOW_BUILD),$(STEP3_FLOW))
+$(STEP3_FLOW)/final/mdu.gds: step3 ;
+endif
+
+# STAGES OF ITS OWN
+# The spare groups are placed on the placement and the tree is built on them. Settings and scripts that only the
+# stepping reads are prerequisites here.
+$(STEP3_FLOW)/1_floorplan.odb: $(call content,flow/settings_step3.tcl)
+
+$(STEP3_FLOW)/4_spare.odb: $(STEP3_FLOW)/4_place.odb \
+		$(call content,flow/spare_cells.tcl $(FLOW_SCRIPTS) flow/settings_step3.tcl)
+	SPARE_START=$< SPARE_STAGE=4_spare $(BACKEND_ENV) $(PNR_RUN) flow/spare_cells.tcl > $(LOGS)/4_spare.log 2>&1 \
+		|| { grep -h "FAULT\|ERROR" $(LOGS)/4_spare.log; rm -f $@; exit 1; }
+	grep -h "^Spare" $(LOGS)/4_spare.log
+
+$(STEP3_FLOW)/5_cts.odb: $(STEP3_FLOW)/4_spare.odb $(call content,flow/spare_leaves.tcl)
+
+$(STEP3_FLOW)/8_eco.odb: $(call content,flow/eco_power.tcl)
+
+# OWN CHECKS
+# The clock report lists, for each spare group in the cost, tracker, decision and APB regions, the ungated leaf
+# with free sinks beside it. The floorplan check runs on the final layout with the spare cells off the chains.
+step3-clock: export SPARE_PREFIX = spare_
+step3-clock: step3
+	$(call clock_report,$(STEP3_FLOW))
+
+step3-scan: step3
+	scripts/scan_shift.sh $(STEP3_FLOW)/9_final.v $(STEP3_FLOW)/scan_shift spare_
+
+step3-check: step3
+	python3 scripts/check_floorplan.py --def $(STEP3_FLOW)/9_final.def --netlist $(STEP3_FLOW)/synth/mdu_synth.v \
+		--settings flow/settings.tcl --settings flow/settings_step3.tcl --spares spare_ \
+		> $(STEP3_FLOW)/logs/check_floorplan.log 2>&1; \
+		status=$$?; cat $(STEP3_FLOW)/logs/check_floorplan.log; exit $$status
+
+step3-xcheck: step3-src
+	scripts/xcheck.sh $(STEP3)/src/rtl $(STEP3)/xcheck
+
+step3-equiv: step3
+	$(EQUIV_RUN) $(STEP3_FLOW) $(LANES) --netlist $(STEP3_FLOW)/9_final.v --spares spare_ $(STEP3_RTL)
+
+step3-image: step3
+	mkdir -p $(STEP3_FLOW)/images
+	QT_QPA_PLATFORM=offscreen DEF=$(STEP3_FLOW)/9_final.def IMAGE_DIR=$(STEP3_FLOW)/images \
+		openroad -no_init -exit scripts/layout_image.tcl > $(STEP3_FLOW)/logs/image.log 2>&1 \
+		|| { tail -5 $(STEP3_FLOW)/logs/image.log; exit 1; }
+	ls $(STEP3_FLOW)/images
+
+step3-own: step3
+	status=0; \
+	$(MAKE) --no-print-directory step3-equiv || status=1; \
+	$(MAKE) --no-print-directory step3-clock || status=1; \
+	$(MAKE) --no-print-directory step3-scan || status=1; \
+	$(MAKE) --no-print-directory step3-check || status=1; \
+	$(MAKE) --no-print-directory step3-xcheck || status=1; \
+	$(MAKE) --no-print-directory step3-image || status=1; \
+	exit $$status
