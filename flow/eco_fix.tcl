@@ -234,6 +234,35 @@ foreach round $rounds {
     end_edits "ECO, clock round $round"
     extract_corners 8_eco_round$round
 }
+
+# EARLY LEAVES
+# Where the trim leaves leaves of early flops below the window that the latest flops set, each such leaf gets a
+# buffer ahead of it, as long as its latest flop stays inside the window.
+if {[info exists trim_leaf_window]} {
+    begin_edits
+    set root [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
+    set times [lsort -real [clock_subtree $root]]
+    set late [lindex $times end]
+    set padded 0
+    foreach {inst span} [array get ::clock_span] {
+        lassign $span leaf earliest latest
+        if {!$leaf || $earliest eq "" || [$inst isDoNotTouch]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {$earliest < $late - $trim_leaf_window && $latest + 0.1 < $late} {
+            set name clk_trim[incr ::trim_count]
+            insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name \
+                -net_name ${name}_out
+            incr padded
+        }
+    }
+    puts [format "ECO: clk flops at %.3f to %.3f ns, %d early leaves padded" [lindex $times 0] $late $padded]
+    if {$padded} {
+        end_edits "ECO, early leaves"
+        extract_corners 8_eco_leaves
+    } else {
+        global_route -end_incremental -allow_congestion
+    }
+}
 slack_summary "ECO after the clock trim, func"
 
 # POWER RECOVERY

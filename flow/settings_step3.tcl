@@ -44,3 +44,4 @@ set gate_at_zone 1
 # the subtrees beyond the middle 90% of the arrivals instead of 98%, in four rounds. A fifth round overshot.
 set trim_shares {0.05 0.5 0.95}
 set trim_rounds {1 2 3 4}
+set trim_leaf_window 0.14

@@ -73,8 +73,8 @@ reason = "holding registers stay stable while the request is high and are sample
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "hint_data[22]", "hint_data[23]", "hint_data[24]", "hint_data[25]", "hint_data[26]", "hint_data[27]", "hint_data[28]", "hint_data[29]", "hint_data[30]", "hint_data[31]"]
-reason = "the register map ignores the byte offset and the unused write bits, and the hint's bits 31 to 22 are reserved"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "hint_data[22]", "hint_data[23]", "hint_data[24]", "hint_data[25]", "hint_data[26]", "hint_data[27]", "hint_data[28]", "hint_data[29]", "hint_data[30]", "hint_data[31]"]
+reason = "the register map ignores the byte offset and the unused write bits (bit 19 of a STATUS write is the boundary clear), and the hint's bits 31 to 22 are reserved"
 
 # DECKS
 # The die is 3 mm2 and holds over 10,000 cells, so the main rules run as at a release; the extra rules alone would
