@@ -1,4 +1,4 @@
-.PHONY: step3 step3-clock step3-scan step3-check step3-xcheck step3-equiv step3-image step3-own
+.PHONY: step3 step3-clock step3-scan step3-check step3-xcheck step3-equiv step3-image step3-gated-image step3-own
 
 # THIRD STEPPING
 # The stepping is built from its patched RTL in build/step3/src/rtl by the base's stages in a folder of its own.
@@ -74,3 +74,13 @@ step3-own: step3
 	$(MAKE) --no-print-directory step3-xcheck || status=1; \
 	$(MAKE) --no-print-directory step3-image || status=1; \
 	exit $$status
+
+# The clock gates and their flops over the layout, for the run record.
+step3-gated-image: step3
+	mkdir -p $(STEP3_FLOW)/images
+	python3 scripts/gated_cells_def.py --def $(STEP3_FLOW)/9_final.def --netlist $(STEP3_FLOW)/9_final.v \
+		--out $(STEP3_FLOW)/images/gated_flops.def
+	QT_QPA_PLATFORM=offscreen DEF=$(STEP3_FLOW)/images/gated_flops.def IMAGE_DIR=$(STEP3_FLOW)/images \
+		openroad -no_init -exit scripts/layout_image.tcl > $(STEP3_FLOW)/logs/gated_image.log 2>&1 \
+		|| { tail -5 $(STEP3_FLOW)/logs/gated_image.log; exit 1; }
+	ls $(STEP3_FLOW)/images
