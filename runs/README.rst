@@ -200,6 +200,27 @@ are ideal.
      - 0
      - 946,035
 
+   * - r11 third stepping, first whole sign-off
+     - 3386a5c
+     - whole sign-off (FAIL: structure, an allowed unread input that change 2 reads)
+     - 0.301
+     - 0
+     - 0.001 (lower of hold and removal)
+     - not kept (the next run emptied its folder)
+     - 0
+     - 0
+     - 950,010
+   * - r12 third stepping
+     - 9963682
+     - whole sign-off with --record (SIGNOFF PASS)
+     - 0.350
+     - 0
+     - 0.001
+     - 0.054
+     - 0
+     - 0
+     - 950,796
+
 Records
 -------
 
@@ -225,6 +246,10 @@ Records
   for all five, and r10 the metal fix with the release bars: release 1.1
   (r09_release_1_1.rst, excerpts r09a_signoff.txt to r09e_signoff.txt and
   r10_release_eco3.txt)
+* r11 and r12 the third stepping, with the power of both steppings by group
+  and by unit (r11_third_stepping.rst, excerpt r12_signoff.txt, generated
+  breakdowns r11_power_second_stepping.rst and r12_power_third_stepping.rst,
+  pictures images/r12_step3_routed.png and images/r12_gated_flops.png)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,

@@ -71,3 +71,18 @@ mdu_spare,setup_slack_ns,0.267216
 mdu_spare,synth_cells,44884
 mdu_spare,timed_endpoints,51965
 mdu_spare,wire_length_um,4.20316e+06
+mdu_step3,bench_mb_cycles,2728
+mdu_step3,cell_area_um2,950796
+mdu_step3,core_area_um2,2.93597e+06
+mdu_step3,die_area_um2,3.04275e+06
+mdu_step3,excepted_endpoints,336
+mdu_step3,exceptions,16
+mdu_step3,hold_slack_ns,0.001334
+mdu_step3,max_delays_ns,7.1428
+mdu_step3,mb_energy_nj,663.559
+mdu_step3,period_ns,7.1428
+mdu_step3,power_mw,34.0539
+mdu_step3,setup_slack_ns,0.350101
+mdu_step3,synth_cells,43974
+mdu_step3,timed_endpoints,52238
+mdu_step3,wire_length_um,4.4707e+06
