@@ -800,3 +800,26 @@ leaf, or under a gate whose enable covers every load of the new flop, and
 beside each spare group in those four regions an ungated leaf keeps two
 free sinks within about 100 um. The flow makes sure of it after the tree,
 and the clock report lists those sinks.
+
+Layout of the third stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stepping keeps the base's die and places its cells with the router's
+layers and adjustments in view, since the base's placement left 73 tracks
+of global-route overflow below the south end of the macro column. The spare
+groups (63 groups, 882 cells) go in after placement, so the tree and the
+router see them. Near most spare groups in the four regions every register
+is now gated, so each such group gets a reserve leaf of its own, a buffer on
+the ungated tree beside it with its 6 sinks free, which the tree builder
+balances with the spare flop as its only sink before the tie is restored.
+
+With 79 gates the tree is deeper. A gate whose flops all lie in one pin
+channel stands at the channel's opening and roots that channel's tree, in
+place of a zone root buffer below it, which took about 0.2 ns off the
+latest branches. The routed tree still spread 0.24 ns, so the ECO stage
+trims it in four rounds on the middle 90% of the arrivals and then puts a
+buffer ahead of each leaf whose flops all come more than 140 ps before the
+latest. After that, cells off the critical paths are sized down with 50 ps
+of setup and hold kept, and hold repair mends misses only. Run r12 gives
+147 ps of skew, 1.83 to 1.98 ns of insertion and 34.05 mW, against about
+37 mW expected.
