@@ -220,6 +220,16 @@ are ideal.
      - 0
      - 0
      - 950,796
+   * - r13 third stepping, release bars
+     - 9963682 layout of r12
+     - whole sign-off with --release (SIGNOFF PASS)
+     - 0.350
+     - 0
+     - 0.001
+     - 0.054
+     - 0
+     - 0
+     - 950,796
 
 Records
 -------
@@ -249,7 +259,8 @@ Records
 * r11 and r12 the third stepping, with the power of both steppings by group
   and by unit (r11_third_stepping.rst, excerpt r12_signoff.txt, generated
   breakdowns r11_power_second_stepping.rst and r12_power_third_stepping.rst,
-  pictures images/r12_step3_routed.png and images/r12_gated_flops.png)
+  pictures images/r12_step3_routed.png and images/r12_gated_flops.png); r13
+  the third stepping with the release bars (excerpt r13_release_step3.txt)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,

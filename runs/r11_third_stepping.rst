@@ -167,5 +167,7 @@ Not checked or weak
 * Each spare group in the four regions gets a reserve leaf of its own (51
   buffers that drive nothing), since most registers near the groups are
   gated.
-* No ``make signoff`` from a clean checkout and no ``--release`` run were
-  made for the stepping.
+* No ``make signoff`` from a clean checkout was made for the stepping. Run
+  r13, ``signoff run -j 8 --release signoff/mdu_step3.toml`` on the layout
+  of r12, gave ``SIGNOFF PASS mdu_step3: 30 passed`` with its record check
+  within 2% (excerpt r13_release_step3.txt).
