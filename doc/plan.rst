@@ -823,3 +823,184 @@ latest. After that, cells off the critical paths are sized down with 50 ps
 of setup and hold kept, and hold repair mends misses only. Run r12 gives
 147 ps of skew, 1.83 to 1.98 ns of insertion and 34.05 mW, against about
 37 mW expected.
+
+Fourth stepping: a 160 MHz speed grade
+--------------------------------------
+
+The next chip clocks the encoder core and this unit from one 160 MHz clock,
+so the fourth stepping (release 1.3) closes ``clk`` at 6.25 ns at the slow
+corner with 5% OCV and a setup uncertainty of 0.1875 ns, 3% of the period.
+Everything else of the statement of work stands, and so do the third
+stepping's power goals: at most 49.4 mW on the workload at 160 MHz and at
+most 730 nJ a macroblock, the third stepping's 664 nJ plus 10%. The
+stepping is a full-layer revision built from the third stepping's RTL with
+the timing changes below and the ID 0x4D445504, laid out in its own build
+folder by the base's scripts with the same outline, pins, keep-out, macro
+column, power grid and spare rules. Its func constraints are the base's
+with the new period and uncertainty, and every port budget in ns is
+unchanged.
+
+Timing of the third stepping at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured first. Run r15 (``make step3-timing-160``) times the third
+stepping's routed layout of run r12 with the sign-off command's extraction,
+propagated clocks and the fourth stepping's limits and func SDC. It gives a
+worst setup slack of -0.516 ns, with 351 of 15,803 setup endpoints and 29
+of 1,439 recovery endpoints failing, 51.8 ns in all. Hold is unchanged
+(+0.001 ns at the fast corner). The script then times the worst endpoint of
+each of the 63 groups (start register family, end register family) again
+and reads its path: the logic levels, the buffers among them and the placed
+length from cell to cell. A group's cause is the SRAM read where the path
+starts at a macro, the port budget where it starts at a port, the reset
+fanout where it starts at the core reset synchronizer, fanout where
+buffers make up two fifths or more of at least five levels, and a wire
+across the die where the path runs over 1.5 mm. Everything else is logic
+depth. The table below folds the groups by the lever that answers them. The
+full table is in the run record (``runs/r15_step3_at_160.rst``, generated).
+
+.. list-table:: Failing endpoints of the third stepping at 6.25 ns, run r15
+   :header-rows: 1
+
+   * - paths
+     - cause
+     - ends
+     - worst (ns)
+     - total (ns)
+   * - core reset synchronizer into the gate enables and reset pins of every
+       unit (15 to 32 buffers, 2.1 to 3.2 mm)
+     - reset fanout
+     - 36
+     - -0.516
+     - -8.03
+   * - sequencer's opposite-line selects and shift into the dual-prime line
+       register (a 256-bit AND ring and a five-level rotator)
+     - wire across the die, fanout
+     - 91
+     - -0.426
+     - -10.30
+   * - trackers' fold, input registers into the running minimum (30 to 35
+       levels)
+     - wire, logic depth
+     - 44
+     - -0.403
+     - -7.60
+   * - cost unit's motion-code bits, group offsets into ``hbits`` and
+       ``vbits`` (33 to 36 levels)
+     - logic depth
+     - 33
+     - -0.392
+     - -5.64
+   * - sequencer's span selects and window data into the aligner
+     - fanout
+     - 74
+     - -0.326
+     - -11.27
+   * - sequencer state into the window's write words
+     - fanout (22 buffers)
+     - 13
+     - -0.287
+     - -2.84
+   * - dual-prime sums and interpolation
+     - logic depth
+     - 5
+     - -0.261
+     - -0.53
+   * - window SRAMs into their read registers
+     - SRAM read
+     - 4
+     - -0.224
+     - -0.69
+   * - dual-prime row select into the lanes' first adder stage
+     - logic depth
+     - 16
+     - -0.177
+     - -0.94
+   * - hold memory into ``hold_low`` through its load enable
+     - SRAM read
+     - 17
+     - -0.171
+     - -1.36
+   * - decision's second stage and the trackers into the decision
+     - logic depth
+     - 34
+     - -0.130
+     - -2.03
+   * - combiner's add of the held top-field SAD
+     - logic depth
+     - 2
+     - -0.121
+     - -0.16
+   * - ``win_valid`` into the window skid's entry gate
+     - port budget
+     - 1
+     - -0.103
+     - -0.10
+   * - cost unit's ranges and products, the combine gate
+     - logic depth
+     - 10
+     - -0.055
+     - -0.28
+
+The record counter behind ``dec_ready`` does not fail: at 6.25 ns its gate
+enable keeps +0.95 ns, and ``dec_ready`` into the output and spare
+registers keeps +0.21 ns, so the expectation for it was too pessimistic.
+Of the port budgets, only the window fill's ``win_valid`` misses.
+
+Levers and expected gains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The levers follow the table. Each figure is the gain we expect on the
+group's worst path, derived from the r15 paths before the first layout.
+
+* Regional reset flops (review finding SG2). The reset wrapper gets one
+  flop per region after its two-stage synchronizer: loader and current
+  store, window, sequencer with aligner and dual-prime datapath, lanes with
+  combiner, cost unit, decision unit and configuration receiver. Each has
+  the same ``test_mode`` bypass to ``rst_n``, so test mode still releases at
+  once. The release reaches the readies one cycle later than before, which
+  the bench's reset checks still accept within the specification's four
+  cycles. A region's
+  reset net then starts from a flop placed among its loads with a full
+  cycle, so the 36 endpoints gain well over their 0.52 ns.
+* Select copies. The last stage of the sequencer's span and opposite-line
+  pipes is kept in copies, one for each 32-bit slice of the ring: eight
+  copies of the field select, and of the two opposite-read selects that
+  replace the dual-prime ring's ``opposite_load`` term, and four of each
+  shift. Each of lanes 0 to 2 gets its own copy of the dual-prime row
+  select. Latency is unchanged. Three to four buffer levels of 0.15 to
+  0.2 ns come off each path, about 0.4 to 0.6 ns on the 181 endpoints of the
+  dual-prime, aligner and lane groups.
+* Tracker pick stage. Each tracker registers the lane winner of a group and
+  compares it with the running minimum a cycle later. The pairwise lane
+  compare and the compare with the minimum were one path of about 6.5 ns
+  and become two of about 3.5 and 3 ns. Groups come at least eight cycles
+  apart, and back-to-back groups would still fold correctly, since the
+  minimum takes each pick in turn.
+* Cost stage 0. The cost unit registers each group's differences (offset
+  plus base, per lane and per row) in a new stage ahead of the motion-code
+  bits, so the adder and the bits function are no longer one path of 33 to
+  36 levels. We expect the 33 endpoints to gain about 1.5 ns.
+* Hold read registers (SG3). ``hold_low`` and ``hold_high`` become plain
+  flops under gates enabled by the capture flags, which takes the load
+  mux off the read path, about 0.2 ns on the 17 endpoints.
+* Record counters (SG1). A flop at the east edge captures ``dec_valid`` and
+  ``dec_ready``, and the counters and the boundary flag follow it one cycle
+  late. No path in the table needs it, but it keeps ``dec_ready`` to the
+  output stage's enable alone.
+* Left to the flow. The window's write words, the window read registers,
+  the dual-prime sums, the decision's second stage, the combiner's add and
+  ``win_valid`` miss by 0.10 to 0.29 ns. The third stepping's flow stopped
+  repairing at +0.35 ns against 7.14 ns, so none of these was ever
+  pushed, and repair at 6.25 ns (sizing and rebuffering, the read registers
+  placed against the macro pins) should take them.
+
+Stage control (review finding SG4). The pick stage and the cost stage 0 add
+two cycles between a group and the trackers' minimum. Each new stage carries
+its own valid flop, each new register bank sits behind a gate enabled by
+the previous stage's valid flop, and the control's delay lines grow by the
+stages on their path: the last frame group (``frame_last``, now six stages
+to the dual-prime base) and the end of the macroblock (``mb_end``, now five
+stages to ``costs_final``). A macroblock then takes 2,733 cycles on the
+workload, against 2,728 and a goal of at most 2,810. No multicycle or false
+path is added inside ``clk``.
