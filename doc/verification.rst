@@ -671,6 +671,296 @@ no output. Six reach an output but no run catches them, and the new case
 answers one of them (the status receiver restaging while busy). The other
 five are listed under Weaknesses.
 
+Fourth stepping
+~~~~~~~~~~~~~~~
+
+The fourth stepping's bench patch, ``eco/5_speed/bench.patch``, comes after
+the stepping's RTL patch (``make step4-src``). It expects the ID 0x4D445504,
+adds two cases to the ``edges`` and ``dualprime`` runs and one sweep to the
+``cdc`` run, and leaves the workload run and its cases as they were.
+
+The stages that the stepping may add to the trackers, the cost unit, the
+combiner and the sequencer must not lose the last group of a search pass. In
+the two new cases the best candidate lies in such a group: the frame vector at
+(16, 8), which ends the fourth pass, the frame vector at (16, 7), which ends
+the third, and both field vectors at (16, 4), once from the top reference
+field and once from the bottom one, which end all four field passes. Case
+pass_ends has dual-prime off and follows case extremes in the ``edges`` run.
+Case pass_ends_dp has dual-prime on and follows case dualprime_bff in the
+``dualprime`` run. Both run at full rate.
+
+Each case is one picture of 2 x 4 macroblocks with lambda 4 and ``f_code`` 4.
+Row 0 holds random blocks, and every macroblock of rows 1 to 3 is a slice of
+its own with the hint (-16, -5). In column 0 that hint leaves dx 16 as the
+only valid offset, and in column 1 it allows dx 0 to 16. It also keeps the
+same-parity base (16, 4) inside the window, so dual-prime is evaluated on that
+base with two or four valid differentials, and one record of pass_ends_dp is
+won by dual-prime there. The generator checks that each record changes when
+the tracker that shows it ignores dx 16 in the last row of every pass, and in
+pass_ends_dp also when only the same-parity tracker does, which moves the
+base.
+
+The ``cdc`` run now ends with the APB reset sweep across a SEARCH write once
+more, in steps of two ``clk`` cycles over the same span (22 points). A
+configuration receiver that restages its data while busy commits cleared data
+only for an APB reset in the two cycles before its commit. The first sweep
+steps by three cycles and misses that window with the run's seed.
+
+We built a scratch copy of the stepping's RTL for each fault below and ran
+all twelve runs with this bench and with the bench that only expects the new
+ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - fault in the RTL
+     - this bench
+     - new ID only
+   * - the trackers ignore dx 16 in the last row of every pass
+     - ``edges`` from record 0 of pass_ends, ``dualprime`` from record 2 of
+       pass_ends_dp (every test record of both cases differs)
+     - passes
+   * - one more register stage in every tracker, with the delay lines left
+       as they were
+     - ``dualprime`` from record 2 of pass_ends_dp. The base loads one group
+       early, so all six test records differ in ``dp_cost`` or in the mode.
+       Case pass_ends has no dual-prime and passes.
+     - passes
+   * - configuration receiver restaging while busy
+     - ``cdc``, one point of the new sweep (a mode 3 record from a cleared
+       configuration). With four other seeds the new sweep failed every time
+       and the first sweep three times.
+     - passes
+   * - APB access gate without its ``apb_pready`` term
+     - passes
+     - passes
+   * - second entry of the current skid loading on every push
+     - passes
+     - passes
+   * - configuration sender loading its holding register during a transfer,
+       with the gate enabled by the start alone or without its request term
+     - passes
+     - passes
+
+Four of the five enable faults listed under Weaknesses, counting both sender
+forms, therefore stay listed:
+
+* The APB access gate differs only in a cycle where ``apb_pready`` is high
+  and ``apb_psel`` is low. ``apb_pready`` is high only in an access phase, and
+  the APB protocol keeps ``apb_psel`` high until that phase ends.
+* The current store stalls only when both of its buffers are full, which
+  happens at a macroblock boundary. A macroblock is 32 words and a core reset
+  restarts the stream with the skid, so the word that waits there is always
+  in the first entry. A word in the second entry always leaves in the cycle
+  that pushes into the first.
+* Legal traffic does reach the sender faults. A write whose register update
+  comes one ``pclk`` cycle after the restart transfer of a core reset has
+  started makes that transfer carry the new values when the receiver stages
+  after the next ``pclk`` edge (one clock phase in five). The first macroblock
+  after the reset then uses the new values. A scratch sweep of 200 write
+  times with three seeds showed this for both forms. A write a little earlier
+  gives the same record on the correct RTL, and the specification does not
+  tell when the restart transfer starts, so no check in the bench can tell the
+  two apart.
+
+On the stepping's RTL all twelve runs pass. Measured one after the other with
+other jobs on the machine (load average about 12), they took 42.3 s of CPU
+time, against 38.2 s with the bench that only expects the new ID. In repeated
+runs the new sweep added about 2 s to the ``cdc`` run and the two cases about
+0.8 s together. Both totals move by several seconds with the load, and the
+third stepping's runs were already above the 40 s that the sign-off tool
+allows.
+
+Own checks of the fourth stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks of our own answer two of the weaknesses listed below: the clock
+gate enables that the four-state check cannot see, and the three-bank read
+rule at 5 and 6 lanes. Both run every bench run of ``design.json`` in the
+four-state simulator that ``tools/tools.mk`` names. The locked bench is
+instantiated unchanged in a wrapper and the monitors are bound into the
+design, so neither the bench nor the RTL is edited. The RTL folder is
+``CHECKS_RTL``, by default ``build/step4/src/rtl`` after ``make step4-src``.
+The bench, its cases and the runs come from the folder above it, so that the
+bench expects the ID of the same stepping. Logs go to ``build/checks``, and
+every simulation is held to four cores and 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - target
+     - files
+     - passes when
+   * - ``gate-enables``
+     - ``checks/gate_enables.sh``, ``checks/gate_enables.sv``
+     - every enable of every ``mdu_clock_gate`` is 0 or 1 at every rising
+       edge of its clock
+   * - ``lanes-check``
+     - ``checks/lanes_check.sh``, ``checks/window_reads.sv``
+     - every run passes at each lane count of ``CHECKS_LANES`` (5 and 6), and
+       every pel that a lane takes was read for its row
+   * - ``checks-bad``
+     - ``checks/bad_inputs.sh``, ``checks/bad/*.patch``
+     - both checks fail on copies of the third stepping's RTL with one fault
+       each
+
+A run passes only when the simulator exits 0, the bench prints ``BENCH
+PASS`` and every monitor summary is there and parses. A missing simulator, a
+compile error, a time-out, an unparsed line and a design with no gates each
+failed the check once when we tried them. Each target ends with an ``N
+passed, M failed`` line and a ``PASS`` or ``FAIL`` line.
+
+Clock gate enables
+^^^^^^^^^^^^^^^^^^
+
+A monitor is bound to every instance of ``mdu_clock_gate`` and a counter to
+every ``sg13g2_slgcp_1`` cell, so the gates are found by module and not from
+a list. The two counts must match, which catches a cell placed outside the
+wrapper. The monitor samples ``enable`` and ``test_enable`` at each rising
+edge of the gate's own clock, where the latch closes, and counts every X or
+Z. It arms as soon as both ``rst_n`` and ``presetn`` have been driven low
+(2 ns into a run), so the reset windows are checked as well. The third
+stepping's enables are all known there, as the results below show.
+``CHECKS_GATE_ARM=release`` leaves out the first reset window, for a design
+that needs a clock edge to clear its enables.
+
+On the third stepping's RTL all twelve runs pass. They check 79 gates (73 on
+``clk`` and 6 on ``pclk``, against 79 cells) over 144,037,883 enable samples,
+3,594,022 of them while a reset port was low, and none is unknown. The target
+took 9.4 s.
+
+The bad input, ``checks/bad/gate_enable_no_reset.patch``, takes the reset off
+``last_line``, the enable of the sequencer's tag gate, and loads it only while
+the sequencer searches or while it is set. The enable is then unknown from
+power-on to the first search, and again in every later core reset until a
+search. All twelve runs fail, the workload run with 324 unknown samples, 32 of
+them in reset:
+
+.. code-block:: text
+
+   GATE UNKNOWN at 3.571 ns in reset: gate_check_top.bench.dut.u_search.u_sequencer.u_tag_gate.u_enable_monitor enable x test_enable 0
+   GATE UNKNOWN at 132.127 ns after reset: gate_check_top.bench.dut.u_search.u_sequencer.u_tag_gate.u_enable_monitor enable x test_enable 0
+
+The bench and ``make xcheck`` both pass on this copy, because the cell model
+turns the X into clock edges and the tag registers have a reset of their own.
+
+Three-bank reads at 5 and 6 lanes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench instantiates ``mdu`` without parameters, so the wrapper sets
+``LANES`` by ``defparam`` from a define, and a run fails unless the design
+reports 15 + ``LANES`` broadcast pels. The bench compares every record with
+the model's as usual. The model has no lane count and ties are broken by
+candidate order, not by lane, so the expected records are the same at every
+lane count.
+
+A monitor bound into ``mdu_search`` follows each window read from the
+sequencer's command to its use. For each read register it keeps the cycle of
+its last load and the word, line and buffer of the macro address behind it.
+A run fails when:
+
+* a pel of a valid search lane does not come from a read register loaded in
+  the cycle before the broadcast load, at the word, line and buffer of its
+  row,
+* one of the 16 same-parity pels behind a dual-prime prediction does not,
+* a pel of an opposite line inside the window does not (pels outside it are
+  only counted, since their differentials are invalid),
+* a read command is not followed three cycles later by its load, with the
+  same field and shift in every copy of the selects, or
+* a control signal that the monitor follows is unknown.
+
+The monitor reads internal signals of ``mdu_window`` and ``mdu_sequencer``.
+An RTL that drives the broadcast and opposite selects as copies (it names the
+lane select ``lane_select``) is recognized, and every copy is checked. A
+renamed signal or an added stage makes the check fail until the monitor is
+brought up to date.
+
+On the third stepping's RTL all twelve runs pass at each lane count. With
+``CHECKS_LANES="4 5 6"`` the target took 30.7 s, and 20.7 s for 5 and 6 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LANES 4
+     - LANES 5
+     - LANES 6
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - ``FIGURE mb_cycles``, workload
+     - 2,728
+     - 2,152
+     - 1,864
+   * - search reads of 2, 3 and 4 banks
+     - 186,376, 1,491,100, 0
+     - 0, 932,412, 372,968
+     - 0, 746,194, 373,102
+   * - rows whose lanes reach a fourth word
+     - 0
+     - 372,968
+     - 373,099
+   * - pels traced
+     - 98,844,167
+     - 98,894,951
+     - 98,929,863
+   * - pels not read for their row
+     - 0
+     - 0
+     - 0
+   * - boundary_apb trials with a clear and a report in one cycle
+     - 5 of 20
+     - 2 of 20
+     - 7 of 20
+
+The reads of four banks match the rows that need a fourth word, apart from
+three rows at 6 lanes that a core reset cut short, so no fourth bank is read
+that a lane does not use. A Verilator build of the bench, with the lane count
+written into a copy of the RTL, also passed all 24 runs at 5 and 6 lanes with
+the same figures.
+
+Some expectations of the bench depend on the lane count and are not compared:
+
+* The workload's only cycle limit is its ceiling of 3,457 cycles a
+  macroblock, which more lanes only lower. The sign-off bars on
+  ``bench_mb_cycles`` (2,755 for the third stepping, 2,810 for the fourth)
+  hold for four lanes, so the figures at 5 and 6 lanes are compared with
+  nothing.
+* The boundary_apb run needs one trial in which a clear and a report meet in a
+  cycle. The count moves with the macroblock length, and a lane count that
+  left none would fail the run.
+* The second picture of case tie_bits was chosen for four lanes. At 5 and 6
+  lanes its records still match, but the ties reach other lanes than intended.
+* Coverage, mutants, the equivalence check and the layout were not run at 5
+  or 6 lanes.
+
+The bad input, ``checks/bad/window_late_start.patch``, sets ``LAST_START`` to
+10 - ``LANES``, one pel past the last start whose group fits three words. No
+group starts there with four lanes, and all twelve runs pass at ``LANES`` 4,
+monitor included. At 5 and 6 lanes every run fails on the monitor (186,488
+and 171,859 pels), first with:
+
+.. code-block:: text
+
+   WINDOW FAULT at 2392.570 ns: lane 4 pel 15: column 24 of line 0, top field, buffer 0: bank 3 was not read for it
+
+The bench alone fails only 4 of the 12 runs at 5 lanes (edges, slices,
+dualprime and ties) and 7 at 6 lanes, and the workload run passes at 5 lanes,
+so the record compare is a weak test of this rule. ``make checks-bad`` repeats
+both bad inputs on the workload run in about 3 s.
+
+Neither check sees everything:
+
+* Enables are sampled only at the rising edge and in zero delay, so a glitch
+  or a late enable is not seen, and a known but wrong enable is left to the
+  bench. Only the traffic of the twelve runs is seen, at the RTL's own lane
+  count, and ``scan_en`` stays low.
+* The lane check traces where each pel comes from, not its value, which the
+  records cover. Pels of opposite lines outside the window are not traced.
+
 Bench time
 ~~~~~~~~~~
 

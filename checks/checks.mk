@@ -1,0 +1,25 @@
+.PHONY: gate-enables lanes-check checks-bad
+
+# OWN CHECKS OF THE FOURTH STEPPING
+# Both checks take the RTL folder from CHECKS_RTL, and the bench, cases and runs from the folder above it, so
+# that the bench expects the ID of the same stepping. A folder build/NAME/src/rtl is built first by NAME-src.
+CHECKS_RTL = build/step4/src/rtl
+CHECKS_SOURCE = $(patsubst %/,%,$(dir $(patsubst %/,%,$(CHECKS_RTL))))
+CHECKS_PREREQ = $(patsubst build/%/src/rtl,%-src,$(filter build/%/src/rtl,$(patsubst %/,%,$(CHECKS_RTL))))
+CHECKS_OUT = build/checks
+CHECKS_LANES = 5 6
+CHECKS_GATE_ARM = reset
+
+# Clock gate enables known at every rising edge of their clock in all bench runs, from the first assertion of
+# both resets on (CHECKS_GATE_ARM = reset), or from their first release (release).
+gate-enables: $(CHECKS_PREREQ)
+	checks/gate_enables.sh $(CHECKS_RTL) $(CHECKS_SOURCE) $(CHECKS_OUT)/gate_enables $(CHECKS_GATE_ARM)
+
+# All bench runs at the lane counts of CHECKS_LANES, with every pel that a lane takes traced to the window
+# read of its row.
+lanes-check: $(CHECKS_PREREQ)
+	checks/lanes_check.sh $(CHECKS_RTL) $(CHECKS_SOURCE) $(CHECKS_OUT)/lanes "$(CHECKS_LANES)"
+
+# Both checks on copies of the third stepping's RTL with the faults in checks/bad, where each must fail.
+checks-bad: step3-src
+	checks/bad_inputs.sh build/step3/src $(CHECKS_OUT)/bad
