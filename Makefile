@@ -8,9 +8,11 @@ SHELL = /bin/bash
 CONTENT = build/content
 content = $(patsubst %,$(CONTENT)/%.sum,$(1))
 
+# Several makes may check one stamp at once while the sign-off parts run side by side, so each writes a file of its
+# own and renames it into place.
 $(CONTENT)/%.sum: % FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 .PHONY: FORCE help ci model-check bench xcheck signoff-function signoff-function-eco signoff record drc-extra views
 FORCE:
@@ -23,19 +25,25 @@ include eco/check.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/step3.mk
+include flow/step4.mk
 include scripts/power.mk
+include scripts/timing.mk
+include checks/checks.mk
 
 help:
 	@echo "make ci            the landing checks (model, bench and mutants, four-state, flow to placement, equivalence, early sign-off)"
-	@echo "make signoff       every layout to GDS, the sign-off runs of the base, change 1, the ECO revision, the spare stage, the metal fix and the third stepping, and the own scripts"
+	@echo "make signoff       every layout to GDS, the sign-off runs of the base, change 1, the ECO revision, the spare stage, the metal fix and the third and fourth steppings, and the own scripts, side by side"
 	@echo "make bench         every run of the top-level testbench"
 	@echo "make place         synthesis, floorplan, scan, power grid and placement"
 	@echo "make eco1, eco2    the late changes as scripts on the routed database, each to GDS"
 	@echo "make spare, eco3   the second stepping's spare cells, and its revision field as a metal-only change"
 	@echo "make step3         the third stepping (release 1.2) from its patched RTL to GDS in build/step3/flow"
-	@echo "make record        the six sign-off runs, writing their main figures to runs/signoff.csv"
-	@echo "make views         hand-off views of the base, the ECO revision, the metal fix and the third stepping: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make step4         the fourth stepping (release 1.3, 160 MHz) from its patched RTL to GDS in build/step4/flow"
+	@echo "make record        the seven sign-off runs, writing their main figures to runs/signoff.csv"
+	@echo "make views         hand-off views of the base, the ECO revision, the metal fix and the third and fourth steppings: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make power-breakdown  power by group, register bank, clock subtree and SRAM function of one sign-off run"
+	@echo "make step3-timing-160  the third stepping's layout timed at 160 MHz, failing paths by unit and cause"
+	@echo "make gate-enables, lanes-check, checks-bad  own checks of the fourth stepping's RTL and their bad inputs"
 
 ci:
 	scripts/ci.sh
@@ -54,39 +62,76 @@ xcheck:
 signoff-function:
 	signoff run signoff/mdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# The patched sources of each change: their patches apply and their bench passes.
-signoff-function-eco: eco1-src eco2-src eco3-src step3-src
+# The patched sources of each change: their patches apply and their bench passes. The five runs go side by side,
+# about three cores each, so that CI keeps its time with the fourth stepping; each log is printed once all have ended.
+FUNCTION_ECO = eco1 eco2 eco3 step3 step4
+
+signoff-function-eco: eco1-src eco2-src eco3-src step3-src step4-src
+	mkdir -p build/signoff
+	pids=""; \
+	for name in $(FUNCTION_ECO); do \
+		signoff run signoff/mdu_$$name.toml --only lock,design,bench --out build/signoff/function_$$name \
+			> build/signoff/function_$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	status=0; \
-	signoff run signoff/mdu_eco1.toml --only lock,design,bench --out build/signoff/function_eco1 || status=1; \
-	signoff run signoff/mdu_eco2.toml --only lock,design,bench --out build/signoff/function_eco2 || status=1; \
-	signoff run signoff/mdu_eco3.toml --only lock,design,bench --out build/signoff/function_eco3 || status=1; \
-	signoff run signoff/mdu_step3.toml --only lock,design,bench --out build/signoff/function_step3 || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(FUNCTION_ECO); do cat build/signoff/function_$$name.log; done; \
 	exit $$status
 
 # SIGN-OFF
 # The sign-off runs judge the base, the database that change 1 leaves, the ECO revision (both changes), the spare
-# stage, the metal fix and the third stepping, one at a time, and the own scripts cover what they do not measure.
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# stage, the metal fix and the third and fourth steppings, and the own scripts cover what they do not measure.
 SIGNOFF_CONFIGS = signoff/mdu.toml signoff/mdu_eco1.toml signoff/mdu_eco2.toml signoff/mdu_spare.toml signoff/mdu_eco3.toml \
-	signoff/mdu_step3.toml
-SIGNOFF_INPUTS = gds eco1 eco2 spare eco3 step3 eco1-src eco2-src eco3-src step3-src build/eco3/synth/mdu_synth.v views \
-	signoff/mdu_power.toml
+	signoff/mdu_step3.toml signoff/mdu_step4.toml
+SIGNOFF_INPUTS = gds eco1 eco2 spare eco3 step3 step4 eco1-src eco2-src eco3-src step3-src step4-src \
+	build/eco3/synth/mdu_synth.v views signoff/mdu_power.toml
 
-signoff: $(SIGNOFF_INPUTS)
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run -j 8 $$config || status=1; \
-	done; \
-	$(MAKE) clock || status=1; \
-	$(MAKE) scan || status=1; \
-	$(MAKE) check || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) eco-own1 || status=1; \
-	$(MAKE) eco-own2 || status=1; \
-	$(MAKE) eco-own-spare || status=1; \
-	$(MAKE) eco-own3 || status=1; \
-	$(MAKE) step3-own || status=1; \
-	exit $$status
+# PARTS SIDE BY SIDE
+# Each part is NAME THREADS AFTER COMMAND. A part starts once the parts it comes after have passed, and when its
+# threads fit in the budget, in the order given; one after a failed part fails without running. Every other part
+# runs whatever failed, the target fails if any part did, and build/signoff/parts keeps each part's log and a
+# summary with the elapsed time. Flow stages pin 4 threads and each sign-off run takes 8, so two runs or four
+# stages fill the budget. The three layout chains (base to metal fix, third and fourth stepping) build side by
+# side, and a layout's sign-off run, views and own scripts start as soon as it is built.
+# The parts call make by name, not as $(MAKE), so that make -n signoff prints the plan and runs nothing. Two parts
+# never write the same file: each layout, view folder, own script and sign-off run has a folder of its own, and
+# every make of a part finds the layouts that it reads built already.
+SIGNOFF_THREADS = 15
+PART_MAKE = make --no-print-directory
+SIGNOFF_PARTS = \
+	'layout-base 4 - $(PART_MAKE) gds' \
+	'layout-eco1 4 layout-base $(PART_MAKE) eco1-src eco1' \
+	'layout-eco2 4 layout-eco1 $(PART_MAKE) eco2-src eco2' \
+	'layout-spare 4 layout-eco2 $(PART_MAKE) spare' \
+	'layout-eco3 4 layout-spare $(PART_MAKE) eco3-src eco3 build/eco3/synth/mdu_synth.v' \
+	'layout-step3 4 - $(PART_MAKE) step3' \
+	'layout-step4 4 - $(PART_MAKE) step4' \
+	'power-feed 1 layout-base $(PART_MAKE) signoff/mdu_power.toml' \
+	'signoff-base 8 layout-base,power-feed signoff run -j 8 signoff/mdu.toml' \
+	'signoff-eco1 8 layout-eco1,power-feed signoff run -j 8 signoff/mdu_eco1.toml' \
+	'signoff-eco2 8 layout-eco2,power-feed signoff run -j 8 signoff/mdu_eco2.toml' \
+	'signoff-spare 8 layout-spare,power-feed signoff run -j 8 signoff/mdu_spare.toml' \
+	'signoff-eco3 8 layout-eco3,power-feed signoff run -j 8 signoff/mdu_eco3.toml' \
+	'signoff-step3 8 layout-step3,power-feed signoff run -j 8 signoff/mdu_step3.toml' \
+	'signoff-step4 8 layout-step4,power-feed signoff run -j 8 signoff/mdu_step4.toml' \
+	'views-base 4 layout-base $(PART_MAKE) layout-views' \
+	'views-eco2 4 layout-eco2 $(PART_MAKE) layout-views VIEWS_FROM=build/eco2/flow' \
+	'views-eco3 4 layout-eco3 $(PART_MAKE) layout-views VIEWS_FROM=build/eco3/flow' \
+	'views-step3 4 layout-step3 $(PART_MAKE) layout-views VIEWS_FROM=build/step3/flow' \
+	'views-step4 4 layout-step4 $(PART_MAKE) layout-views VIEWS_FROM=build/step4/flow' \
+	'clock 1 layout-base $(PART_MAKE) clock' \
+	'scan 4 layout-base $(PART_MAKE) scan' \
+	'check 1 layout-base $(PART_MAKE) check' \
+	'xcheck 1 - $(PART_MAKE) xcheck' \
+	'eco-own1 4 layout-eco1 $(PART_MAKE) eco-own1' \
+	'eco-own2 4 layout-eco2 $(PART_MAKE) eco-own2' \
+	'eco-own-spare 4 layout-spare $(PART_MAKE) eco-own-spare' \
+	'eco-own3 4 layout-eco3 $(PART_MAKE) eco-own3' \
+	'step3-own 4 layout-step3 $(PART_MAKE) step3-own' \
+	'step4-own 4 layout-step4 $(PART_MAKE) step4-own'
+
+signoff:
+	python3 scripts/run_parts.py --threads $(SIGNOFF_THREADS) --logs build/signoff/parts $(SIGNOFF_PARTS)
 
 # After a change that moves the main figures, a run of its own writes them to runs/signoff.csv, which is committed;
 # every other run, CI's included, compares its figures with that file. CI may not record.
@@ -98,13 +143,14 @@ record: $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Views of the base layout in build/flow/views, of the release 1.0 ECO revision in build/eco2/flow/views, of the
-# second stepping from release 1.1, the metal fix, in build/eco3/flow/views and of the third stepping in
-# build/step3/flow/views.
-views: gds eco2 eco3 step3
+# second stepping from release 1.1, the metal fix, in build/eco3/flow/views, of the third stepping in
+# build/step3/flow/views and of the fourth in build/step4/flow/views.
+views: gds eco2 eco3 step3 step4
 	$(MAKE) layout-views
 	$(MAKE) layout-views VIEWS_FROM=build/eco2/flow
 	$(MAKE) layout-views VIEWS_FROM=build/eco3/flow
 	$(MAKE) layout-views VIEWS_FROM=build/step3/flow
+	$(MAKE) layout-views VIEWS_FROM=build/step4/flow
 
 # The kit's extra DRC rules, which the whole run leaves out at this size, in a run of their own on a copy of the
 # configuration that differs only in that switch.

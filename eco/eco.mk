@@ -1,4 +1,4 @@
-.PHONY: eco1-src eco2-src eco3-src step3-src eco1-bench eco2-bench eco3-bench step3-bench
+.PHONY: eco1-src eco2-src eco3-src step3-src step4-src eco1-bench eco2-bench eco3-bench step3-bench step4-bench
 
 # ECO SOURCES
 # build/ecoN/src holds copies of the sources with the model, RTL and bench patches of changes 1 to N applied in
@@ -13,6 +13,9 @@ ECO_PATCHES_3 = $(ECO_PATCHES_2) eco/3_revision/rtl.patch eco/3_revision/bench.p
 # The third stepping is a full-layer revision: changes 1 and 2, change 3's bench checks of the ID decode (its RTL
 # patch only sets the second stepping's ID), and the power changes with the ID 0x4D445503.
 ECO_PATCHES_STEP3 = $(ECO_PATCHES_2) eco/3_revision/bench.patch eco/4_power/rtl.patch eco/4_power/bench.patch
+# The fourth stepping is the third with the speed changes and the ID 0x4D445504. Its bench patch joins the list
+# once it is written; until then the bench still expects the third stepping's ID and fails.
+ECO_PATCHES_STEP4 = $(ECO_PATCHES_STEP3) eco/5_speed/rtl.patch $(wildcard eco/5_speed/bench.patch)
 
 # Paths of the copy's design.json made relative to the repository root, and every run given the copy's cases.
 ECO_DESIGN_JSON = import json, sys; \
@@ -62,6 +65,11 @@ step3-src: build/step3/design.json
 build/step3/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_STEP3))
 	$(call eco_copy,build/step3,$(ECO_PATCHES_STEP3))
 
+step4-src: build/step4/design.json
+
+build/step4/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_STEP4))
+	$(call eco_copy,build/step4,$(ECO_PATCHES_STEP4))
+
 # Synthesis of a change starts from its copied RTL.
 build/eco1/src/rtl/mdu.v: build/eco1/design.json ;
 
@@ -70,6 +78,8 @@ build/eco2/src/rtl/mdu.v: build/eco2/design.json ;
 build/eco3/src/rtl/mdu.v: build/eco3/design.json ;
 
 build/step3/src/rtl/mdu.v: build/step3/design.json ;
+
+build/step4/src/rtl/mdu.v: build/step4/design.json ;
 
 # ECO BENCH
 # Each copy runs its own bench script from its own root, so its logs go to build/ecoN/src/build/bench.
@@ -84,3 +94,6 @@ eco3-bench: build/eco3/design.json
 
 step3-bench: build/step3/design.json
 	build/step3/src/scripts/run_bench.sh
+
+step4-bench: build/step4/design.json
+	build/step4/src/scripts/run_bench.sh

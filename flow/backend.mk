@@ -8,6 +8,10 @@ BACKEND_ENV = $(PNR_ENV) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" ROUTE_REPAIR_ARGS="$(R
 	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 MODES = func shift capture
 
+# In a loop over the modes, $(call mode_sdc,FILE) gives SDC=FILE in mode func and the mode's own file in the
+# others. Without FILE it expands to nothing, so the command stays as it was.
+mode_sdc = $(if $(1), SDC=$$(if [ $$mode = func ]; then echo $(1); else echo constraints/mdu_$$mode.sdc; fi))
+
 # A stage that fails still writes its database for debugging; the target goes, so that make runs it again.
 define run_stage
 	mkdir -p $(LOGS)
@@ -64,12 +68,13 @@ $(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb $(call content,scripts/gds_merge.py)
 # technology LEF, which calls the TopVia1 via rule viaTop1Array where the platform's LEF, and so the layout, says
 # viagen56, so the report reads a copy of the DEF with the kit's name for it.
 # $(call clock_report,BUILD) reports on the final layout in folder BUILD; the caller may set REGION_LEAF_LIMIT.
+# $(call clock_report,BUILD,SDC) reads SDC in place of constraints/mdu_func.sdc in mode func.
 define clock_report
 	rm -f $(1)/final/clock_*.txt
 	mkdir -p $(1)/final $(1)/logs
 	sed 's/+ VIARULE viagen56 /+ VIARULE viaTop1Array /' $(1)/9_final.def > $(1)/final/9_final_kit_vias.def
 	for mode in $(MODES); do \
-		MODE=$$mode DEF=$(1)/final/9_final_kit_vias.def SPEF_PREFIX=$(1)/9_final REPORT=$(1)/final/clock_$$mode.txt \
+		MODE=$$mode$(call mode_sdc,$(2)) DEF=$(1)/final/9_final_kit_vias.def SPEF_PREFIX=$(1)/9_final REPORT=$(1)/final/clock_$$mode.txt \
 			openroad -no_init -exit scripts/clock_report.tcl > $(1)/logs/clock_$$mode.log 2>&1; \
 		status=$$?; \
 		cat $(1)/final/clock_$$mode.txt >> $(1)/final/clock_report.txt 2>/dev/null \
@@ -93,6 +98,7 @@ VIEWS_FROM = $(FLOW_BUILD)
 VIEWS_DIR = $(VIEWS_FROM)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEW_CORNERS = slow typical fast
+VIEWS_FUNC_SDC =
 
 # Each SDC view is read back at each corner in a fresh timer session, started inside the views folder with
 # /opt/signoff hidden, so that it can lean on neither a project file nor the sign-off helper.
@@ -103,7 +109,7 @@ layout-views: $(VIEWS_FROM)/final/mdu.gds $(call content,flow/views.tcl scripts/
 	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	rm -f $(VIEWS_DIR)/mdu.* $(VIEWS_DIR)/mdu_*
 	for mode in $(MODES); do \
-		STEP=write MODE=$$mode FLOW_BUILD=$(VIEWS_FROM) VIEW_SDC=$(VIEWS_DIR)/mdu_$$mode.sdc \
+		STEP=write MODE=$$mode$(call mode_sdc,$(VIEWS_FUNC_SDC)) FLOW_BUILD=$(VIEWS_FROM) VIEW_SDC=$(VIEWS_DIR)/mdu_$$mode.sdc \
 			$(PNR_RUN) scripts/sdc_view.tcl > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 \
 			|| { tail -5 $(VIEWS_LOGS)/sdc_$$mode.log; exit 1; }; \
 		tail -1 $(VIEWS_LOGS)/sdc_$$mode.log; \

@@ -6,7 +6,10 @@ LANES ?= 4
 SYNTH_DIR = $(FLOW_BUILD)/synth
 NETLIST = $(SYNTH_DIR)/mdu_synth.v
 LOGS = $(FLOW_BUILD)/logs
-SDC_FILES = $(wildcard constraints/*.sdc)
+# A stepping's own func file (constraints/mdu_NAME_func.sdc) stays out of the other layouts' stamps, and the
+# stepping gives FUNC_SDC and SDC_FILES of its own.
+FUNC_SDC = constraints/mdu_func.sdc
+SDC_FILES = $(filter-out constraints/mdu_%_func.sdc,$(wildcard constraints/*.sdc))
 FLOW_SCRIPTS = flow/setup.tcl flow/settings.tcl
 PNR_ENV = FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST)
 
@@ -17,7 +20,7 @@ synth: $(NETLIST)
 
 $(NETLIST): $(call content,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR) $(LOGS)
-	$(SYNTH_RUN) $(SYNTH_DIR) constraints/mdu_func.sdc $(LANES) $(RTL_FILES) > $(LOGS)/synth.log 2>&1 \
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(LANES) $(RTL_FILES) > $(LOGS)/synth.log 2>&1 \
 		|| (tail -20 $(LOGS)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(LOGS)/synth.log
 
