@@ -67,14 +67,20 @@ $(FINAL)/mdu.gds: $(FLOW_BUILD)/9_final.odb $(call content,scripts/gds_merge.py)
 # Each mode's clock figures land in one text file that the run records quote. The clock report reads the kit's
 # technology LEF, which calls the TopVia1 via rule viaTop1Array where the platform's LEF, and so the layout, says
 # viagen56, so the report reads a copy of the DEF with the kit's name for it.
-# $(call clock_report,BUILD) reports on the final layout in folder BUILD; the caller may set REGION_LEAF_LIMIT.
+# The report reads wires extracted from the final DEF in a fresh session, as the sign-off run does, and not the
+# final stage's own extraction, which gives about a quarter of the resistance and hid 110 ps of the third
+# stepping's skew.
+# $(call clock_report,BUILD) reports on the final layout in folder BUILD; the caller may set REGION_LEAF_LIMIT,
+# SKEW_LIMIT and INSERTION_LIMIT.
 # $(call clock_report,BUILD,SDC) reads SDC in place of constraints/mdu_func.sdc in mode func.
 define clock_report
 	rm -f $(1)/final/clock_*.txt
 	mkdir -p $(1)/final $(1)/logs
 	sed 's/+ VIARULE viagen56 /+ VIARULE viaTop1Array /' $(1)/9_final.def > $(1)/final/9_final_kit_vias.def
+	DEF=$(1)/final/9_final_kit_vias.def SPEF_PREFIX=$(1)/final/extracted openroad -no_init -exit \
+		scripts/final_extract.tcl > $(1)/logs/clock_extract.log 2>&1 || { tail -3 $(1)/logs/clock_extract.log; exit 1; }
 	for mode in $(MODES); do \
-		MODE=$$mode$(call mode_sdc,$(2)) DEF=$(1)/final/9_final_kit_vias.def SPEF_PREFIX=$(1)/9_final REPORT=$(1)/final/clock_$$mode.txt \
+		MODE=$$mode$(call mode_sdc,$(2)) DEF=$(1)/final/9_final_kit_vias.def SPEF_PREFIX=$(1)/final/extracted REPORT=$(1)/final/clock_$$mode.txt \
 			openroad -no_init -exit scripts/clock_report.tcl > $(1)/logs/clock_$$mode.log 2>&1; \
 		status=$$?; \
 		cat $(1)/final/clock_$$mode.txt >> $(1)/final/clock_report.txt 2>/dev/null \
