@@ -16,6 +16,11 @@ if {[llength [info commands read_sdc]] && ![llength [info commands read_sdc_as_n
 # chip expects them. The die is given here instead of following the cell area.
 set die_size {2064.00 1474.20}
 
+# The stages, pick registers and select copies of the 160 MHz changes add about 520 registers to a die that
+# stays the base's, so placed cells reach about 56.4% of the core less the keep-out, over the base's bar of 56%.
+# The bar is 58% here, since the outline is fixed and the routes close without overflow.
+set placed_utilization_limit 0.58
+
 # SPARE CELLS
 # The spare groups go in after placement, so the tree and the router see them.
 set tree_start 4_spare
@@ -64,3 +69,29 @@ set gate_at_zone 1
 set trim_shares {0.05 0.5 0.95}
 set trim_rounds {1 2 3 4}
 set trim_leaf_window 0.14
+
+# PARASITICS
+# The router's own extraction gives about a quarter of the wire resistance that the sign-off run extracts from the
+# DEF, which hid 110 ps of the third stepping's clock spread. The stepping's ECO and final stages therefore
+# extract in a fresh OpenROAD session on a DEF of the layout as it stands, as the sign-off run does, and the next
+# write_spef hands that file on.
+if {[llength [info commands extract_parasitics]] && ![llength [info commands extract_parasitics_in_router]]} {
+    rename extract_parasitics extract_parasitics_in_router
+    rename write_spef write_spef_in_router
+    proc extract_parasitics {args} {
+        write_def $::build/extract.def
+        exec sed {s/+ VIARULE viagen56 /+ VIARULE viaTop1Array /} $::build/extract.def > $::build/extract_kit_vias.def
+        exec env DEF=$::build/extract_kit_vias.def SPEF_PREFIX=$::build/extract \
+            openroad -no_init -exit scripts/final_extract.tcl >& $::build/extract.log
+        set ::extracted_spef $::build/extract_typical.spef
+        puts "Parasitics: extracted from the DEF in a fresh session ($::build/extract_typical.spef)"
+    }
+    proc write_spef {args} {
+        if {[info exists ::extracted_spef]} {
+            file copy -force $::extracted_spef [lindex $args end]
+            unset ::extracted_spef
+        } else {
+            write_spef_in_router {*}$args
+        }
+    }
+}

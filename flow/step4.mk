@@ -86,4 +86,6 @@ step4-own: step4
 	$(MAKE) --no-print-directory step4-check || status=1; \
 	$(MAKE) --no-print-directory step4-xcheck || status=1; \
 	$(MAKE) --no-print-directory step4-image || status=1; \
+	$(MAKE) --no-print-directory gate-enables || status=1; \
+	$(MAKE) --no-print-directory lanes-check || status=1; \
 	exit $$status

@@ -7,6 +7,7 @@ steps=(
   "function:make signoff-function"
   "eco-function:make signoff-function-eco"
   "four-state:make xcheck"
+  "own-checks:make checks-bad"
   "synthesis:make synth"
   "placement:make place"
   "floorplan:make check"
