@@ -367,3 +367,88 @@ the same outline, the cells ceiling and the ID value were worked through and hel
      - A goal on energy per macroblock of at most 962.6 nJ (49.4 mW over
        2,728 cycles at 7.1428 ns).
      - the stepping's sign-off goals
+
+Review of the fourth stepping (160 MHz speed grade)
+---------------------------------------------------
+
+The plan's section on the fourth stepping was reviewed against the requirements,
+the whole plan, the earlier review, the run records r03, r11, r12 and r13 with their
+sign-off excerpts, the func SDC, the SRAM Liberty at slow and fast, and the RTL of the
+decision unit, skids, reset synchronizer, trackers, cost control, combiner and
+handshakes with the window part of the third stepping's patch, and the bench's reset,
+crossing and APB tasks, before the stepping's RTL was written. The flow scripts, the
+lane, aligner, sequencer and dual-prime RTL, the model and the patches of changes 1
+and 2 were not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SG1
+     - Registering every input port breaks the three handshakes. With
+       ``dec_ready`` registered, a record waiting when it rises is taken
+       twice, and one waiting when it falls is lost. A skid whose ready
+       counts no word held in a new input flop lets a third word overwrite
+       the first under dual-prime back-pressure. Registered ``apb_psel`` and
+       ``apb_penable`` put a wait state on every access, which the bench
+       rejects.
+     - high
+     - The Ports section's rule stands with its exceptions: skids of two
+       entries with a ready from a flop, ``dec_ready`` enabling the output
+       stage directly, APB with no wait state. The record counters and the
+       boundary flag count from a flop that captures ``dec_valid`` and
+       ``dec_ready``, one cycle late.
+     - the bench's backpressure, boundary and APB runs on the stepping's
+       RTL and netlists (run r16, bench and gatesim checks)
+   * - SG2
+     - A tree of regional reset flops behind the synchronizer's bypass delays
+       the release in test mode by one edge, and in shift each scanned reset
+       flop's output follows scan data and clears its region. A second level
+       brings the readies up after the four cycles that the specification
+       allows.
+     - high
+     - One level of regional reset flops inside the reset wrapper, seven
+       regions, each with the same ``test_mode`` bypass to ``rst_n`` after
+       the flop.
+     - the bench's resets and test-mode checks (run r16); the own scan
+       shift through all nine chains
+   * - SG3
+     - The hold memory's read path fails at 6.25 ns: data out into
+       ``hold_low`` through its load enable, about -0.11 ns routed, with the
+       256x64 macro's slow access at 5.46 ns.
+     - high
+     - ``hold_low`` and ``hold_high`` are plain flops under gates enabled by
+       the capture flags. The path is in the plan's timing table.
+     - the plan's timing table (run r15); the stepping's slack at slow
+       (run r16)
+   * - SG4
+     - An added tracker or cost stage loses the last group of a pass: the
+       control's delay lines are matched to today's latency. With the frame
+       vector (+16, +8) the only valid lane of pass 4's last group, the
+       dual-prime base latches the previous best; with dual prime off the
+       trackers miss (+16, +4) and (+16, +8). A new bank behind its old gate
+       misses the cycle after the new stage.
+     - high
+     - Each added stage carries its valid flop, the delay lines grow by the
+       stages on their path (``frame_last`` to six stages, ``mb_end`` to
+       five), and each new bank has its own gate enabled by the previous
+       stage's valid flop. Directed cases put the best vector in the last
+       group, with dual prime on and off.
+     - cases ``pass_ends`` and ``pass_ends_dp`` of the bench patch, each
+       seen to fail on a copy whose trackers drop the last group or whose
+       delay lines miss a stage; mutants (run r16)
+   * - SG5
+     - A timing table from a placed design with ideal clocks misstates the
+       paths: every SRAM read path looks about 0.75 ns worse and every SRAM
+       input path 0.75 ns better than routed, and every gate enable path
+       loses its gate's lead.
+     - low
+     - The table comes from the third stepping's routed layout at 6.25 ns
+       with propagated clocks and the sign-off run's extraction. Placed runs
+       judge only new RTL.
+     - the plan's timing section names run r15

@@ -24,6 +24,14 @@ the ports, pins, outline, keep-out, macro column and power grid, so the same
 chip-level connections serve it. Its clock tree, cells and timing views are
 its own.
 
+The fourth stepping (release 1.3) is the third stepping laid out again from
+RTL with ``clk`` at 160 MHz. Its ports, pins, outline, keep-out, macro column
+and power grid are the same, and so are the records and the timing budgets
+in ns. Two things move by one ``clk`` cycle: the readies rise one cycle later
+after a core reset (still within four cycles of the release), and the record
+counts and the boundary bit in STATUS follow a taken record one cycle later.
+A macroblock takes 2,733 cycles on the bench's workload against 2,728.
+
 .. list-table::
    :header-rows: 1
 
@@ -32,9 +40,17 @@ its own.
      - ECO revision (release 1.0)
      - second stepping (release 1.1)
      - third stepping (release 1.2)
+     - fourth stepping (release 1.3)
+   * - ``clk``
+     - 140 MHz
+     - 140 MHz
+     - 140 MHz
+     - 140 MHz
+     - 160 MHz
    * - tie rule of the trackers
      - on equal cost the earlier candidate
      - on equal cost the candidate with fewer vector bits, then the earlier
+     - as the ECO revision
      - as the ECO revision
      - as the ECO revision
    * - STATUS bit 19
@@ -43,11 +59,13 @@ its own.
        boundary)
      - as the ECO revision
      - as the ECO revision
+     - as the ECO revision, one cycle after the record is taken
    * - ID register
      - 0x4D445501
      - 0x4D445501
      - 0x4D445502, so that software can tell it from the first stepping
      - 0x4D445503
+     - 0x4D445504 (revision field in bits 2:0)
    * - spare cells
      - none
      - none
@@ -55,15 +73,17 @@ its own.
        and metal-only changes)
      - groups of 14 cells named ``spare_g*`` by the same rule, placed
        before the clock tree
+     - as the third stepping
    * - views
      - ``build/flow/views``
      - ``build/eco2/flow/views``
      - ``build/eco3/flow/views``
      - ``build/step3/flow/views``
+     - ``build/step4/flow/views``
 
 Records, ports, timing budgets and every other register are the same. A
 program whose trackers never see equal costs gets the same records from all
-four.
+five.
 
 Later metal-only fixes of the second stepping rewire spare cells and leave
 every other wire in place. A fix that joins a spare flop to a clock leaf and
@@ -72,7 +92,7 @@ a scan chain excepts exactly those flops in its frozen table (under
 clocked instance with its clock driver, and joining the flop changes that
 driver from its tie cell to the leaf buffer. No other name is excepted.
 
-In the third stepping most free sinks in the cost, tracker, decision and APB
+In the third and fourth steppings most free sinks in the cost, tracker, decision and APB
 regions lie under clock gates, and a flop on a gated leaf is clocked only
 while that gate is open. A later fix therefore joins a spare flop only to a
 free sink on an ungated leaf, or to one under a gate whose enable covers
@@ -83,7 +103,7 @@ stepping lists them.
 Clocks and resets
 -----------------
 
-* ``clk`` at 140 MHz and ``pclk`` at 50 MHz, asynchronous to each other. In
+* ``clk`` at 140 MHz (160 MHz in the fourth stepping) and ``pclk`` at 50 MHz, asynchronous to each other. In
   the shift and capture modes both run at 25 MHz.
 * ``rst_n`` and ``presetn`` are asynchronous, active low, and each is released
   inside the block through its own synchronizer. Hold ``rst_n`` low for at

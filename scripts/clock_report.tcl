@@ -310,6 +310,7 @@ foreach clock {clk pclk} {
     }
 }
 
+note "$mode arrivals: the middle of each flop's early and late arrival, on wires extracted from the final DEF as the sign-off run extracts them ($::env(SPEF_PREFIX)_*.spef)"
 foreach corner $corners {
     foreach clock {clk pclk} {
         set times [lsort -real [arrivals $pins($clock) $corner]]

@@ -1,6 +1,11 @@
 include = ["signoff/mdu_step4.limits.toml", "signoff/mdu_power.toml"]
 design = "build/step4/design.json"
 
+# POWER RUN
+# The bench runs clk at 7.1428 ns unless told otherwise, so the workload that sets the power figure is given the
+# stepping's period.
+power.workload = "test=workload,cases=cases +period_ns=6.25"
+
 # FOURTH STEPPING
 # The 160 MHz speed grade: a full-layer revision from the third stepping's RTL with the timing changes, laid out by
 # the base's scripts in its own build folder. The same outline, pins, keep-out, macro column and power grid give it
