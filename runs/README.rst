@@ -230,6 +230,37 @@ are ideal.
      - 0
      - 0
      - 950,796
+   * - r14 make signoff, clean checkout
+     - 6dbe115
+     - base, change 1, ECO revision, spare stage, metal fix and third stepping to GDS and whole sign-off
+       (SIGNOFF PASS each): release 1.2
+     - 0.757, 0.277, 0.268, 0.267, 0.267, 0.350
+     - 0
+     - 0.066, 0.066, 0.066, 0.066, 0.066, 0.001
+     - 0.050, 0.222, 0.273, 0.273, 0.273, 0.054
+     - 0
+     - 0
+     - 892,705, 935,151, 935,900, 946,035, 946,035, 950,796
+   * - r15 third stepping at 160 MHz
+     - 9963682 layout of r12
+     - parasitics and slack with the fourth stepping's limits (SIGNOFF FAIL, slack)
+     - -0.516
+     - -51.76
+     - 0.001
+     - 0.054
+     - 0
+     - 0
+     - 950,796
+   * - r16 fourth stepping
+     - 73bf616
+     - whole sign-off with --record (SIGNOFF FAIL, mutants 25 of 30)
+     - 0.182
+     - 0
+     - 0.067
+     - 0.096
+     - 0
+     - 0
+     - 975,171
 
 Records
 -------
@@ -261,6 +292,16 @@ Records
   breakdowns r11_power_second_stepping.rst and r12_power_third_stepping.rst,
   pictures images/r12_step3_routed.png and images/r12_gated_flops.png); r13
   the third stepping with the release bars (excerpt r13_release_step3.txt)
+* r14 make signoff from a clean checkout of commit 6dbe115, SIGNOFF PASS
+  for all six: release 1.2, with the cause of the third stepping's skew
+  figure (r14_release_1_2.rst, excerpts r14a_signoff.txt to
+  r14f_signoff.txt)
+* r15 the third stepping's layout timed at 160 MHz, its failing endpoints by
+  unit and cause (generated table r15_step3_at_160.rst, ``make
+  step3-timing-160``)
+* r16 the fourth stepping (r16_fourth_stepping.rst, excerpt
+  r16_signoff.txt, generated tables r16_step4_timing.rst and
+  r16_power_fourth_stepping.rst, picture images/r16_step4_routed.png)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,

@@ -86,3 +86,18 @@ mdu_step3,setup_slack_ns,0.350101
 mdu_step3,synth_cells,43974
 mdu_step3,timed_endpoints,52238
 mdu_step3,wire_length_um,4.4707e+06
+mdu_step4,bench_mb_cycles,2733
+mdu_step4,cell_area_um2,975171
+mdu_step4,core_area_um2,2.93597e+06
+mdu_step4,die_area_um2,3.04275e+06
+mdu_step4,excepted_endpoints,413
+mdu_step4,exceptions,18
+mdu_step4,hold_slack_ns,0.066963
+mdu_step4,max_delays_ns,13.3928
+mdu_step4,mb_energy_nj,697.75
+mdu_step4,period_ns,6.25
+mdu_step4,power_mw,40.8489
+mdu_step4,setup_slack_ns,0.182207
+mdu_step4,synth_cells,42494
+mdu_step4,timed_endpoints,55598
+mdu_step4,wire_length_um,4.37979e+06

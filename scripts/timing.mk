@@ -26,3 +26,13 @@ step3-timing-160: step3
 	python3 scripts/timing_table.py --tsv build/signoff/step3_at_160/timing/func/slow_1p08V_125C/sta.tsv \
 		--paths $(TIMING_160)/paths.txt --run "run r15, the third stepping's layout at 160 MHz" \
 		--out runs/r15_step3_at_160.rst
+
+# The same groups at the fourth stepping's endpoints, from its last whole sign-off run, for its run record.
+.PHONY: step4-timing-table
+step4-timing-table:
+	test -f $(TIMING_160)/paths.txt || { echo "run make step3-timing-160 first"; exit 1; }
+	test -f build/signoff/mdu_step4/timing/func/slow_1p08V_125C/sta.tsv || { echo "no sign-off run of the fourth stepping"; exit 1; }
+	python3 scripts/timing_table.py --tsv build/signoff/step3_at_160/timing/func/slow_1p08V_125C/sta.tsv \
+		--paths $(TIMING_160)/paths.txt --run "run r15 (third stepping at 160 MHz) and run r16 (fourth stepping)" \
+		--compare build/signoff/mdu_step4/timing/func/slow_1p08V_125C/sta.tsv --compare-run "r16" \
+		--out runs/r16_step4_timing.rst

@@ -37,6 +37,26 @@ def read_failing(tsv, mode_checks):
     return groups
 
 
+# The worst slack of every endpoint family in a report, failing or not, for a comparison with a later run.
+def read_all(tsv, mode_checks):
+    worst = {}
+    seen = 0
+    for line in open(tsv):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] != "slack":
+            continue
+        seen += 1
+        if len(fields) < 7:
+            sys.exit(f"unparsed slack line: {line.rstrip()}")
+        if fields[1] != "max" or fields[2] not in mode_checks:
+            continue
+        key = (fields[2], family(fields[5]))
+        worst[key] = min(worst.get(key, float(fields[4])), float(fields[4]))
+    if seen == 0:
+        sys.exit(f"{tsv}: no slack lines")
+    return worst
+
+
 # PATH REPORTS
 def read_paths(path_file):
     paths = {}
@@ -142,6 +162,8 @@ def main():
     parser.add_argument("--paths", help="the path reports of those endpoints")
     parser.add_argument("--run", default="", help="the run that made the report, for the table's caption")
     parser.add_argument("--out")
+    parser.add_argument("--compare", help="a later run's report: the worst slack at each group's endpoints there")
+    parser.add_argument("--compare-run", default="", help="the later run, for the column's heading")
     args = parser.parse_args()
     groups = read_failing(args.tsv, {"setup", "recovery"})
     ordered = sorted(groups.items(), key=lambda item: min(item[1])[0])
@@ -152,6 +174,7 @@ def main():
         print(f"{len(ordered)} groups, {sum(len(items) for items in groups.values())} failing endpoints")
         return
     paths = read_paths(args.paths)
+    later = read_all(args.compare, {"setup", "recovery"}) if args.compare else None
     rows = []
     for (role, start_family, end_family), items in ordered:
         slack, end, start = min(items)
@@ -165,11 +188,16 @@ def main():
     out.write(".. list-table::\n   :header-rows: 1\n\n")
     header = ["unit", "check", "from", "to", "ends", "worst (ns)", "levels", "buffers", "fanout", "path (um)",
               "cause"]
+    if later is not None:
+        header.append(f"worst at these ends, {args.compare_run} (ns)")
     out.write("   * - " + "\n     - ".join(header) + "\n")
     for unit_name, role, start_family, end_family, count, slack, _, figures, reason in rows:
         cells = [unit_name, role, f"``{start_family}``", f"``{end_family}``", str(count), f"{slack:+.3f}",
                  str(figures["levels"]), str(figures["buffers"]), str(figures["fanout"]), f"{figures['hops']:.0f}",
                  reason]
+        if later is not None:
+            found = later.get((role, end_family))
+            cells.append(f"{found:+.3f}" if found is not None else "no such endpoint")
         out.write("   * - " + "\n     - ".join(cells) + "\n")
     by_cause = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for row in rows:
