@@ -88,7 +88,8 @@ SIGNOFF_INPUTS = gds eco1 eco2 spare eco3 step3 step4 eco1-src eco2-src eco3-src
 
 # PARTS SIDE BY SIDE
 # Each part is NAME THREADS AFTER COMMAND. A part starts once the parts it comes after have passed, and when its
-# threads fit in the budget, in the order given; one after a failed part fails without running. Every other part
+# threads fit in the budget, in the order given; narrower parts behind a waiting one fill the threads that it
+# leaves free (scripts/run_parts.py); one after a failed part fails without running. Every other part
 # runs whatever failed, the target fails if any part did, and build/signoff/parts keeps each part's log and a
 # summary with the elapsed time. Flow stages pin 4 threads and each sign-off run takes 8, so two runs or four
 # stages fill the budget. The three layout chains (base to metal fix, third and fourth stepping) build side by

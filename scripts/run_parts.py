@@ -99,11 +99,14 @@ def main():
         say(f"{duration(part.end - began)} {result} {part.name} ({spent}){' ' + note if note else ''}")
 
     # SCHEDULE
-    # Ready parts start in the order given. When the first of them does not fit, none behind it starts, so that a
-    # wide part is not held back for ever by narrow ones. A part after one that failed is not run, and fails, since
-    # its make would build the failed part's targets again beside other parts that read them.
+    # Ready parts start in the order given. When the first of them does not fit, a narrower part behind it may
+    # start only while the narrower parts running, itself included, leave the waiting part's threads free of them,
+    # so that the waiting part starts as soon as the wider parts ahead of it end. A part after one that failed is
+    # not run, and fails, since its make would build the failed part's targets again beside other parts that read
+    # them.
     try:
         while not all(part.done for part in parts):
+            waiting = None
             for part in parts:
                 if part.done or part.process:
                     continue
@@ -113,8 +116,15 @@ def main():
                     continue
                 if not all(names[name].done for name in part.after):
                     continue
-                if part.threads > free:
-                    break
+                if waiting is None and part.threads > free:
+                    waiting = part
+                    continue
+                if waiting is not None:
+                    narrow = sum(other.threads for other in parts
+                                 if other.process and not other.done and other.threads < waiting.threads)
+                    if (part.threads >= waiting.threads or part.threads > free
+                            or narrow + part.threads > args.threads - waiting.threads):
+                        continue
                 part.log = open(os.path.join(args.logs, part.name + ".log"), "w")
                 part.log.write(f"$ {part.command}\n")
                 part.log.flush()
