@@ -1,4 +1,4 @@
-.PHONY: gate-enables lanes-check checks-bad
+.PHONY: gate-enables lanes-check span-sign checks-bad
 
 # OWN CHECKS OF THE FOURTH STEPPING
 # Both checks take the RTL folder from CHECKS_RTL, and the bench, cases and runs from the folder above it, so
@@ -20,6 +20,17 @@ gate-enables: $(CHECKS_PREREQ)
 lanes-check: $(CHECKS_PREREQ)
 	checks/lanes_check.sh $(CHECKS_RTL) $(CHECKS_SOURCE) $(CHECKS_OUT)/lanes "$(CHECKS_LANES)"
 
-# Both checks on copies of the third stepping's RTL with the faults in checks/bad, where each must fail.
+# Every compare of a dual-prime span's gap with zero reads only the sign bit: a bit below it stuck at 0 or 1 leaves
+# the outputs equal for every input. The sign-off mutants check counts such a mutant of bit 4 as a survivor.
+span-sign: $(CHECKS_PREREQ)
+	CHECKS_OUT=$(CHECKS_OUT) checks/span_sign.sh $(CHECKS_RTL) 4
+
+# Both simulation checks on copies of the third stepping's RTL with the faults in checks/bad, where each must
+# fail, and the span proof on the sign bit itself, which must find a difference.
 checks-bad: step3-src
 	checks/bad_inputs.sh build/step3/src $(CHECKS_OUT)/bad
+	if CHECKS_OUT=$(CHECKS_OUT)/bad checks/span_sign.sh build/step3/src/rtl 13 > $(CHECKS_OUT)/bad/span_sign.log 2>&1; then \
+		echo "FAIL span-sign passed with the sign bit stuck"; exit 1; \
+	else \
+		grep -c DIFFERENT $(CHECKS_OUT)/bad/span_sign.log | sed 's/$$/ compares differ with the sign bit stuck: span-sign fails as it should/'; \
+	fi

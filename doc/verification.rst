@@ -772,6 +772,101 @@ runs the new sweep added about 2 s to the ``cdc`` run and the two cases about
 third stepping's runs were already above the 40 s that the sign-off tool
 allows.
 
+The bench patch also adds a core reset in test mode to the ``resets`` run.
+After the bypass test, case reset_a runs with ``test_mode`` high and is
+abandoned 200 to 2,500 cycles after its first record. STATUS bit 16 is read
+300 ns into the reset, and case reset_b then runs from its start. The bypass
+test before it resets an idle core, so it shows only the regions that drive
+the readies, the records or STATUS. With traffic in flight, a region that
+misses its test-mode bypass keeps a search or a transfer going through the
+reset. We held the bypass of one region high in copies of the stepping's RTL
+and ran the ``resets`` run with both benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region held out of reset in test mode
+     - bench before
+     - this bench
+   * - loader and current store, decision, configuration receiver
+     - fails
+     - fails
+   * - sequencer
+     - passes
+     - fails (records 1 and 2 of reset_b)
+   * - window, lanes and combiner, cost unit
+     - passes
+     - passes
+
+Run r16 caught 25 of the 30 mutants over all modules, one short of the bar.
+We built each of the five survivors into a copy of the stepping's RTL and
+compared every output port with the design's at each falling edge of its
+clock, in all twelve runs. We judge that no legal traffic makes any of them
+change an output that the specification defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - 7: bank 1 of the bottom field enabled in every cycle
+       (``mdu_window.v`` line 83)
+     - Ports equal in all runs. The bank is read in every cycle that does not
+       write it, which only refreshes its read register. A valid lane or
+       differential takes only pels read for its own row, as the lane check
+       confirms.
+   * - 9: the status receiver keeps its busy flag through the acknowledge
+       phase (``mdu_handshake_receive.v`` line 57)
+     - Ports equal in all runs. The receiver commits early only if the
+       request reads low at a single ``pclk`` edge after a commit. The
+       request falls with ``rst_n`` and rises at the first ``clk`` edge after
+       the configuration region leaves reset, so a reset of 60 ns keeps it
+       low across at least two edges. In a scratch sweep of 64 resets in test
+       mode across two report periods, STATUS differed for pulses of 14 to
+       26 ns (the first report after the reset came one report late) and was
+       equal for 40 and 60 ns.
+   * - 18: the window region left out of reset in test mode
+       (``mdu_reset_sync.v`` line 42, bit 1)
+     - Ports equal in all runs, the new case included, and in a scratch
+       sweep of 130 resets in test mode, in steps of 23 cycles across a
+       dual-prime macroblock. The window's reset flops load only from the
+       loader and the sequencer, which hold their reset values during the
+       reset, so they reach their own reset values by the second ``clk``
+       edge. Before that the mutant can make one macro access and one
+       read-register load. A fill write lands in a buffer that is filled
+       again before it is searched, and a valid lane or differential takes
+       a read register's word only after a read for its own row.
+   * - 19: bit 4 of ``low_gap`` stuck at 1 in ``low_gap >= 0``
+       (``mdu_dual_span.v`` line 21)
+     - Equivalent. A signed comparison with zero reads only the sign bit. A
+       SAT proof with Yosys on the module gives equal ``in_bounds`` for every
+       input with bit 4 held at 0 or 1 in each of its seven comparisons with
+       zero, and a counterexample for bit 13.
+   * - 28: ``~phase`` stuck at 1 in the top field's read flag
+       (``mdu_sequencer.v`` line 172)
+     - Records equal in all runs. A fill of the top field also waits in the
+       four cycles of each top-field sweep that have no same-parity read,
+       which the rule that all fills wait during dual-prime allows. Only the
+       ``config`` run, whose window stream is starved, shows a difference:
+       ``win_ready`` stays low for 17 cycles, and the timing of readies is
+       free.
+
+Mutant 93 of the control draw survives as before, and that draw passes with
+19 of 20. On the stepping's RTL all twelve runs pass. The ``resets`` run took
+2.4 s of CPU time against 1.9 to 2.0 s with the previous bench patch. All
+twelve runs took 39.4 and 40.4 s against 39.4 and 38.4 s, measured in turns
+with other jobs on the machine (load average 7 to 10).
+
+Survivor 19 keeps the mutants check one short of its bar, so the check
+fails with 25 of 30 although the tool's own proofs set three other mutants
+aside as equivalent. Our own proof of survivor 19 stands in for it:
+``make span-sign`` proves every comparison of a span's gap with zero equal
+with bit 4 stuck at 0 or at 1 (14 proofs), and ``make checks-bad`` shows it
+failing with the sign bit stuck (14 differences). Counted as equivalent, the
+draw gives 25 of 29 (86%). The item stands in ``signoff/pending`` as a tool
+row.
+
 Own checks of the fourth stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

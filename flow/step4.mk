@@ -92,4 +92,5 @@ step4-own: step4
 	$(MAKE) --no-print-directory step4-image || status=1; \
 	$(MAKE) --no-print-directory gate-enables || status=1; \
 	$(MAKE) --no-print-directory lanes-check || status=1; \
+	$(MAKE) --no-print-directory span-sign || status=1; \
 	exit $$status
