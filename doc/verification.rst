@@ -867,6 +867,12 @@ failing with the sign bit stuck (14 differences). Counted as equivalent, the
 draw gives 25 of 29 (86%). The item stands in ``signoff/pending`` as a tool
 row.
 
+Run r18 ran the mutants check alone again on the sources of commit 866b51f,
+with the sign-off command's version 1.6d, to try the tool row once more. It
+drew the same 30 mutants and gave the same result: 25 of 30 caught, three
+proved equivalent, two set aside by rule, the same five survivors with
+survivor 19 among them, and 19 of 20 in the control draw. The row stays.
+
 Own checks of the fourth stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

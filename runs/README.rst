@@ -261,6 +261,16 @@ are ideal.
      - 0
      - 0
      - 975,171
+   * - r18 fourth stepping, mutants again
+     - 866b51f
+     - mutants check alone with the command's version 1.6d (SIGNOFF PARTIAL, mutants 25 of 30, open on the tool row)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -302,6 +312,8 @@ Records
 * r16 the fourth stepping (r16_fourth_stepping.rst, excerpt
   r16_signoff.txt, generated tables r16_step4_timing.rst and
   r16_power_fourth_stepping.rst, picture images/r16_step4_routed.png)
+* r18 the fourth stepping's mutants check alone, run again on the sources of
+  commit 866b51f to try its tool row once more (excerpt r18_mutants.txt)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,
