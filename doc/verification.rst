@@ -869,9 +869,10 @@ row.
 
 Run r18 ran the mutants check alone again on the sources of commit 866b51f,
 with the sign-off command's version 1.6d, to try the tool row once more. It
-drew the same 30 mutants and gave the same result: 25 of 30 caught, three
-proved equivalent, two set aside by rule, the same five survivors with
-survivor 19 among them, and 19 of 20 in the control draw. The row stays.
+gave the counts of r16: 25 of 30 caught, three proved equivalent, two set
+aside by rule (mutants 12 and 23), the same five survivors (7, 9, 18, 19 and
+28) with survivor 19 still unsettled by the check's proof, and 19 of 20 in
+the control draw (survivor 93). The row stays.
 
 Own checks of the fourth stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
