@@ -261,6 +261,17 @@ are ideal.
      - 0
      - 0
      - 975,171
+   * - r17 make signoff, clean checkout
+     - 866b51f
+     - all seven layouts to GDS and whole sign-off, side by side in 120 minutes (SIGNOFF PASS for six,
+       SIGNOFF OPEN for the fourth stepping on its mutants tool row): release 1.3
+     - 0.757, 0.277, 0.268, 0.267, 0.267, 0.350, 0.182
+     - 0
+     - 0.066, 0.066, 0.066, 0.066, 0.066, 0.001, 0.067
+     - 0.050, 0.222, 0.273, 0.273, 0.273, 0.054, 0.096
+     - 0
+     - 0
+     - 892,705, 935,151, 935,900, 946,035, 946,035, 950,796, 975,171
    * - r18 fourth stepping, mutants again
      - 866b51f
      - mutants check alone with the command's version 1.6d (SIGNOFF PARTIAL, mutants 25 of 30, open on the tool row)
@@ -271,6 +282,16 @@ are ideal.
      - 
      - 
      - 
+   * - r19 fourth stepping, release bars
+     - 866b51f layout of r17
+     - whole sign-off with --release (SIGNOFF FAIL, the open mutants item alone)
+     - 0.182
+     - 0
+     - 0.067
+     - 0.096
+     - 0
+     - 0
+     - 975,171
 
 Records
 -------
@@ -312,6 +333,10 @@ Records
 * r16 the fourth stepping (r16_fourth_stepping.rst, excerpt
   r16_signoff.txt, generated tables r16_step4_timing.rst and
   r16_power_fourth_stepping.rst, picture images/r16_step4_routed.png)
+* r17 make signoff from a clean checkout of commit 866b51f with seven
+  layouts side by side, and r19 the fourth stepping with the release bars:
+  release 1.3 (r17_release_1_3.rst, excerpts r17a_signoff.txt to
+  r17g_signoff.txt and r19_release_step4.txt)
 * r18 the fourth stepping's mutants check alone, run again on the sources of
   commit 866b51f to try its tool row once more (excerpt r18_mutants.txt)
 
