@@ -13,6 +13,12 @@ ROUTE_REPAIR_ARGS = -few_cells
 # HOLD REPAIR AFTER THE REPAIR STAGE
 # The layout tool also pads endpoints that meet hold narrowly, for coupling it assumes: on the third stepping's
 # global routes that took 714 buffers where 72 mended every miss. The stepping, built for power, repairs misses only.
-ifeq ($(REVISION),step3)
+ifneq ($(filter $(REVISION),step3 step5),)
 HOLD_REPAIR_ARGS = -hold_missed_only
 endif
+
+# PLACER SEED
+# A trial of a layout at another placer seed (make step3-trial SEED=2) gives the placement stage's two global
+# placements the layout tool's seed option; without SEED the tool's default seed of 1 stands, as in every recorded
+# layout.
+PLACE_ARGS = $(if $(SEED),-random_seed $(SEED))
