@@ -26,6 +26,7 @@ include flow/spare.mk
 include flow/metal.mk
 include flow/step3.mk
 include flow/step4.mk
+include flow/step5.mk
 include scripts/power.mk
 include scripts/timing.mk
 include checks/checks.mk

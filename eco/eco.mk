@@ -1,4 +1,5 @@
-.PHONY: eco1-src eco2-src eco3-src step3-src step4-src eco1-bench eco2-bench eco3-bench step3-bench step4-bench
+.PHONY: eco1-src eco2-src eco3-src step3-src step4-src step5-src eco1-bench eco2-bench eco3-bench step3-bench step4-bench \
+	step5-bench
 
 # ECO SOURCES
 # build/ecoN/src holds copies of the sources with the model, RTL and bench patches of changes 1 to N applied in
@@ -16,6 +17,8 @@ ECO_PATCHES_STEP3 = $(ECO_PATCHES_2) eco/3_revision/bench.patch eco/4_power/rtl.
 # The fourth stepping is the third with the speed changes and the ID 0x4D445504. Its bench patch joins the list
 # once it is written; until then the bench still expects the third stepping's ID and fails.
 ECO_PATCHES_STEP4 = $(ECO_PATCHES_STEP3) eco/5_speed/rtl.patch $(wildcard eco/5_speed/bench.patch)
+# The fifth stepping is the third with the ID 0x4D445505, laid out on a die 10% smaller.
+ECO_PATCHES_STEP5 = $(ECO_PATCHES_STEP3) eco/6_area/rtl.patch eco/6_area/bench.patch
 
 # Paths of the copy's design.json made relative to the repository root, and every run given the copy's cases.
 ECO_DESIGN_JSON = import json, sys; \
@@ -70,6 +73,11 @@ step4-src: build/step4/design.json
 build/step4/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_STEP4))
 	$(call eco_copy,build/step4,$(ECO_PATCHES_STEP4))
 
+step5-src: build/step5/design.json
+
+build/step5/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_STEP5))
+	$(call eco_copy,build/step5,$(ECO_PATCHES_STEP5))
+
 # Synthesis of a change starts from its copied RTL.
 build/eco1/src/rtl/mdu.v: build/eco1/design.json ;
 
@@ -80,6 +88,8 @@ build/eco3/src/rtl/mdu.v: build/eco3/design.json ;
 build/step3/src/rtl/mdu.v: build/step3/design.json ;
 
 build/step4/src/rtl/mdu.v: build/step4/design.json ;
+
+build/step5/src/rtl/mdu.v: build/step5/design.json ;
 
 # ECO BENCH
 # Each copy runs its own bench script from its own root, so its logs go to build/ecoN/src/build/bench.
@@ -97,3 +107,6 @@ step3-bench: build/step3/design.json
 
 step4-bench: build/step4/design.json
 	build/step4/src/scripts/run_bench.sh
+
+step5-bench: build/step5/design.json
+	build/step5/src/scripts/run_bench.sh

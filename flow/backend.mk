@@ -41,6 +41,15 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_repair.odb $(call content,flow/route.
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/7_route.odb $(call content,flow/eco_fix.tcl)
 	$(call run_stage,eco_fix,8_eco,^ECO)
 
+# TRIAL ROUTE
+# The route stage up to its global route, after spares, tree and repair, for judging a floorplan or a placer seed.
+# It keeps the guides and the congestion report and writes its overflow as the figure.
+$(FLOW_BUILD)/7_global.odb: $(FLOW_BUILD)/6_repair.odb $(call content,flow/route.tcl)
+	mkdir -p $(LOGS)
+	ROUTE_GLOBAL_ONLY=1 $(BACKEND_ENV) $(PNR_RUN) flow/route.tcl > $(LOGS)/7_global.log 2>&1 \
+		|| { grep -h "FAULT\|ERROR" $(LOGS)/7_global.log; rm -f $@; exit 1; }
+	grep -h "^Route" $(LOGS)/7_global.log
+
 # FILL, CHECKS, NETLIST AND PARASITICS
 finish: $(FLOW_BUILD)/9_final.odb
 

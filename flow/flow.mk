@@ -11,7 +11,7 @@ LOGS = $(FLOW_BUILD)/logs
 FUNC_SDC = constraints/mdu_func.sdc
 SDC_FILES = $(filter-out constraints/mdu_%_func.sdc,$(wildcard constraints/*.sdc))
 FLOW_SCRIPTS = flow/setup.tcl flow/settings.tcl
-PNR_ENV = FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST)
+PNR_ENV = FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) PLACE_ARGS="$(PLACE_ARGS)"
 
 .PHONY: synth floorplan place check equiv early image
 

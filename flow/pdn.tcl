@@ -27,24 +27,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # widest that still takes single-cut vias (above it the grid builder finds no room for the rail stacks beside them).
 # With its spacing a strap blocks 5 tracks of 0.42 um, so a pair every 60.48 um (144 tracks) takes 7% of the layer
 # and a pair every 48 um over the macros 9%, both well under the fifth allowed to the grid.
-set rail_width 0.44
-set strap_width 1.4
-set core_strap_pitch 60.48
-set macro_strap_pitch 48.0
-set top_width 4.0
-set top_pitch 100.8
-set top_spacing 8.0
+# The sizes are in flow/settings.tcl.
 
 # CORE GRID
 # Metal5 straps run along row middles, clear of the via stacks on the rails. The first TopMetal1 pair lands in the
 # strip west of the macro column, whose short rows have no other strap.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $core_strap_pitch \
-    -offset [expr {$row_height / 2}]
+if {$core_strap_pitch > 0} {
+    add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $core_strap_pitch \
+        -offset [expr {$row_height / 2}]
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -spacing $top_spacing -offset 5.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+if {$core_strap_pitch > 0} {
+    add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+}
 
 # MACRO GRID
 # Straps 6 um and 54 um above the macro's lower edge reach VDD! and VDDARRAY! in both orientations, and the one at

@@ -53,6 +53,10 @@ foreach inst [$block getInsts] {
 }
 set keepout_x [expr {(1 - $keepout_width_share) * $die_width}]
 set keepout_y [expr {(1 - $keepout_height_share) * $die_height}]
+if {[info exists keepout_size]} {
+    set keepout_x [expr {$die_width - [lindex $keepout_size 0]}]
+    set keepout_y [expr {$die_height - [lindex $keepout_size 1]}]
+}
 set margin 16.0
 guide north [list $edge [expr {$die_height - $margin - 40}] [expr {$keepout_x - $margin}] [expr {$die_height - $margin}]] \
     {u_search.u_loader.u_hint_skid.*}
@@ -184,13 +188,18 @@ if {[info exists routability_args]} {
     }
     set spread_args $routability_args
 }
-global_placement -density $placement_density {*}$spread_args
+# A trial at another placer seed gives the option in PLACE_ARGS.
+set place_args {}
+if {[info exists ::env(PLACE_ARGS)]} {
+    set place_args $::env(PLACE_ARGS)
+}
+global_placement -density $placement_density {*}$spread_args {*}$place_args
 
 # SCAN CHAINS
 stitch_scan_chains $clk_chains $pclk_chains
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -incremental -timing_driven -density $placement_density
+global_placement -incremental -timing_driven -density $placement_density {*}$place_args
 
 # The fences go once the cells are spread. The legalizer keeps a region closed to every cell outside its group, and the
 # tie copies, hold buffers and clock buffers of the later steps belong beside the macro pins that they serve.

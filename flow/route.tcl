@@ -89,6 +89,19 @@ if {$setup_missed || $hold_missed} {
     estimate_parasitics -global_routing
     slack_summary "Route, global, repaired"
 }
+
+# TRIALS
+# A floorplan or a placer seed is judged here, after spares, tree and repair and before detailed routing: the trial
+# stage (7_global) keeps the global route, its guides and its congestion report, and ends with the overflow as its
+# figure rather than as a fault.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    write_guides $build/7_global.guide
+    write_db $build/7_global.odb
+    write_def $build/7_global.def
+    puts "Route: trial ends at the global route with an overflow of $overflow tracks"
+    finish_checks route
+    exit 0
+}
 if {$overflow} {
     fault "global route overflows by $overflow tracks: see $build/7_route_congestion.rpt"
 }

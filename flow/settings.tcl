@@ -19,6 +19,16 @@ set pin_channel 56.0
 set pair_gap 10.0
 set macro_halo 2.0
 
+# POWER GRID
+# Strap sizes and pitches, derived in flow/pdn.tcl.
+set rail_width 0.44
+set strap_width 1.4
+set core_strap_pitch 60.48
+set macro_strap_pitch 48.0
+set top_width 4.0
+set top_pitch 100.8
+set top_spacing 8.0
+
 # ROUTING
 set signal_layers Metal1-Metal5
 set pin_layers {Metal2 Metal3}
@@ -26,6 +36,11 @@ set pin_layers {Metal2 Metal3}
 # SCAN
 set clk_chains 8
 set pclk_chains 1
+
+# CONSTRAINTS
+# The stage scripts read the func mode's constraints from this file; a revision that closes clk at another period
+# names its own.
+set func_sdc constraints/mdu_func.sdc
 
 # REVISION
 # A revision's own values follow the base's, from flow/settings_REVISION.tcl (REVISION=step3).

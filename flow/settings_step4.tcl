@@ -1,15 +1,6 @@
 # FUNCTIONAL CONSTRAINTS
-# The stage scripts read constraints/mdu_func.sdc by name, and the earlier layouts stamp those scripts, so they
-# stay as they are. The stepping turns every read of that file into a read of its own, which closes clk at 6.25 ns.
+# The stage scripts read the func constraints from this setting, which closes clk at 6.25 ns here.
 set func_sdc constraints/mdu_step4_func.sdc
-if {[llength [info commands read_sdc]] && ![llength [info commands read_sdc_as_named]]} {
-    rename read_sdc read_sdc_as_named
-    proc read_sdc {args} {
-        tailcall read_sdc_as_named {*}[lmap word $args {
-            expr {$word eq "constraints/mdu_func.sdc" ? $::func_sdc : $word}
-        }]
-    }
-}
 
 # OUTLINE
 # The fourth stepping keeps the base's outline, so that pins, keep-out, macro column and power grid stay where the
@@ -72,26 +63,6 @@ set trim_leaf_window 0.14
 
 # PARASITICS
 # The router's own extraction gives about a quarter of the wire resistance that the sign-off run extracts from the
-# DEF, which hid 110 ps of the third stepping's clock spread. The stepping's ECO and final stages therefore
-# extract in a fresh OpenROAD session on a DEF of the layout as it stands, as the sign-off run does, and the next
-# write_spef hands that file on.
-if {[llength [info commands extract_parasitics]] && ![llength [info commands extract_parasitics_in_router]]} {
-    rename extract_parasitics extract_parasitics_in_router
-    rename write_spef write_spef_in_router
-    proc extract_parasitics {args} {
-        write_def $::build/extract.def
-        exec sed {s/+ VIARULE viagen56 /+ VIARULE viaTop1Array /} $::build/extract.def > $::build/extract_kit_vias.def
-        exec env DEF=$::build/extract_kit_vias.def SPEF_PREFIX=$::build/extract \
-            openroad -no_init -exit scripts/final_extract.tcl >& $::build/extract.log
-        set ::extracted_spef $::build/extract_typical.spef
-        puts "Parasitics: extracted from the DEF in a fresh session ($::build/extract_typical.spef)"
-    }
-    proc write_spef {args} {
-        if {[info exists ::extracted_spef]} {
-            file copy -force $::extracted_spef [lindex $args end]
-            unset ::extracted_spef
-        } else {
-            write_spef_in_router {*}$args
-        }
-    }
-}
+# DEF, which hid 110 ps of the third stepping's clock spread, so the ECO and final stages extract as the sign-off
+# run does.
+source [file join [file dirname [info script]] extract_fresh.tcl]

@@ -44,7 +44,7 @@ proc set_wire_values {} {
 proc read_stage {name} {
     read_db $::build/$name.odb
     set_wire_values
-    read_constraints constraints/mdu_func.sdc
+    read_constraints $::func_sdc
 }
 
 proc write_stage {name} {

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_db $::env(SPARE_START)
 set_wire_values
-read_constraints constraints/mdu_func.sdc
+read_constraints $::func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]

@@ -1,4 +1,4 @@
-.PHONY: step3 step3-clock step3-scan step3-check step3-xcheck step3-equiv step3-image step3-gated-image step3-own
+.PHONY: step3 step3-trial step3-clock step3-scan step3-check step3-xcheck step3-equiv step3-image step3-gated-image step3-own
 
 # THIRD STEPPING
 # The stepping is built from its patched RTL in build/step3/src/rtl by the base's stages in a folder of its own.
@@ -15,6 +15,16 @@ STEP3_MAKE = REVISION=step3 $(MAKE) --no-print-directory FLOW_BUILD=$(STEP3_FLOW
 
 step3: step3-src
 	$(STEP3_MAKE) $(STEP3_FLOW)/final/mdu.gds
+
+# TRIALS
+# The stepping's netlist at another placer seed, in a folder of its own, up to the route stage's global route after
+# spares, tree and repair: make step3-trial SEED=2 gives build/step3/seed2/flow/7_global.odb. It is the baseline
+# of the fifth stepping's robustness rule.
+STEP3_TRIAL = $(STEP3)/seed$(SEED)/flow
+
+step3-trial: step3-src
+	REVISION=step3 $(MAKE) --no-print-directory FLOW_BUILD=$(STEP3_TRIAL) STEP3_FLOW=$(STEP3_TRIAL) \
+		RTL_FILES='$$(sort $$(wildcard $(STEP3)/src/rtl/*.v))' $(STEP3_TRIAL)/7_global.odb
 
 # The views and the own checks below build the stepping first.
 ifneq ($(FLOW_BUILD),$(STEP3_FLOW))

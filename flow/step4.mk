@@ -46,7 +46,7 @@ $(STEP4_FLOW)/5_cts.odb: $(STEP4_FLOW)/4_spare.odb $(call content,flow/spare_lea
 
 $(STEP4_FLOW)/7_route.odb: $(call content,tools/step4.mk)
 
-$(STEP4_FLOW)/8_eco.odb: $(call content,flow/eco_power.tcl)
+$(STEP4_FLOW)/8_eco.odb: $(call content,flow/eco_power.tcl flow/extract_fresh.tcl)
 
 # OWN CHECKS
 # The clock report reads the stepping's func constraints and lists, for each spare group in the cost, tracker,

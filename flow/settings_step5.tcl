@@ -1,0 +1,60 @@
+# OUTLINE
+# The fifth stepping lays the third stepping's netlist out on the chip's smaller slot, at most 2,738,474 um2. At
+# 1.356:1 the core is 23 um taller than at 1.40:1 for the same area, and all of it goes to the macro column's end
+# room. The keep-out keeps its released size as one box from the north-east die corner.
+set die_size {1926.72 1421.28}
+set keepout_size {412.80 370.44}
+
+# The third stepping's synthesized cells and macros fill 52.5% of the core less the keep-out on this die, and its
+# placed cells 62.1% (doc/plan.rst, Fifth stepping). The bars allow for rounding, not for growth.
+set synthesized_utilization_limit 0.526
+set placed_utilization_limit 0.622
+
+# MACRO COLUMN
+# Each macro's lower edge stands on the row and site grid. Channels of 52.82 um and blocked gaps of 3.68 um keep
+# every edge on a row, and the room below and above the column follows the routes that pass there.
+set column_x 75.36
+set column_channels {52.82 52.82 52.82 52.82 52.82 52.82}
+set column_gaps {3.68 3.68 3.68 3.68 3.68}
+set column_south_room 170.10
+set column_north_room 100.0
+
+# PINS
+set pin_order flow/pins_step3.txt
+
+# POWER GRID
+# The core's Metal5 straps join TopMetal1 straps to each other and feed no rail, so they go, and a TopMetal1 pair
+# every 201.6 um keeps the drop near 10 mV (doc/plan.rst, Fifth stepping).
+set core_strap_pitch 0
+set top_pitch 201.6
+
+# SPARE CELLS
+set tree_start 4_spare
+set spare_prefix spare_
+
+# FREE SINKS BESIDE THE SPARES
+set spare_leaf_free 2
+set spare_leaf_reach 100.0
+set spare_region_limit 6
+set spare_region_registers 4
+set spare_reserve_master sg13g2_buf_4
+
+# POWER RECOVERY
+set power_setup_margin 0.05
+set power_hold_margin 0.05
+set constant_ports {scan_en test_mode}
+
+# PLACEMENT
+set routability_args {-routability_driven -routability_inflation_ratio_coef 3 -routability_target_rc_metric 0.9}
+set route_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+
+# CLOCK TREE
+set gate_at_zone 1
+
+# CLOCK TRIM
+set trim_shares {0.05 0.5 0.95}
+set trim_rounds {1 2 3 4}
+set trim_leaf_window 0.14
+
+# PARASITICS
+source [file join [file dirname [info script]] extract_fresh.tcl]
