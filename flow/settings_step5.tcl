@@ -5,19 +5,26 @@
 set die_size {1926.72 1421.28}
 set keepout_size {412.80 370.44}
 
-# The third stepping's synthesized cells and macros fill 52.5% of the core less the keep-out on this die, and its
-# placed cells 62.1% (doc/plan.rst, Fifth stepping). The bars allow for rounding, not for growth.
-set synthesized_utilization_limit 0.526
-set placed_utilization_limit 0.622
+# The third stepping's synthesized cells and macros fill 52.7% of the core less the keep-out on this die, and its
+# placed cells 62.1% (doc/plan.rst, Fifth stepping). The stepping may not be fuller than that.
+set synthesized_utilization_limit 0.527
+set placed_utilization_limit 0.621
 
 # MACRO COLUMN
-# Each macro's lower edge stands on the row and site grid. Channels of 52.82 um and blocked gaps of 3.68 um keep
-# every edge on a row, and the room below and above the column follows the routes that pass there.
-set column_x 75.36
-set column_channels {52.82 52.82 52.82 52.82 52.82 52.82}
+# Each macro's lower edge stands on the row and site grid. With the macros 64.36 um tall, channels of 52.82 um and
+# blocked gaps of 3.68 um keep every edge on a row, and the hold macro's channel, which follows a gap, is 14 rows.
+# Taller channels for the fullest mouths (60.38 um at bank 0 and the current store) took more from the rooms at the
+# column's ends than they gave (run r21). The rooms below and above the column are shared in proportion to the
+# tracks that crossed them in the third stepping (586 and 427).
+# The strip west of the column carries the fill and current input registers and the fill bus to the four bank
+# channels. At 60 um its vertical routes overflowed beside the current pins (4 tracks at the pinned seed); at 71 um
+# it has a fifth more tracks. The column's sides fall on the global router's 7.2 um grid (x 86.40 to 870.88), since
+# single tracks overflowed in the grid cells that a side split.
+set column_x 86.40
+set column_channels {52.82 52.82 52.82 52.82 52.82 52.92}
 set column_gaps {3.68 3.68 3.68 3.68 3.68}
 set column_south_room 170.10
-set column_north_room 100.0
+set column_north_room 120.0
 
 # PINS
 set pin_order flow/pins_step3.txt

@@ -1,4 +1,4 @@
-.PHONY: step3 step3-trial step3-clock step3-scan step3-check step3-xcheck step3-equiv step3-image step3-gated-image step3-own
+.PHONY: step3 step3-trial step3-measure step3-clock step3-scan step3-check step3-xcheck step3-equiv step3-image step3-gated-image step3-own
 
 # THIRD STEPPING
 # The stepping is built from its patched RTL in build/step3/src/rtl by the base's stages in a folder of its own.
@@ -25,6 +25,18 @@ STEP3_TRIAL = $(STEP3)/seed$(SEED)/flow
 step3-trial: step3-src
 	REVISION=step3 $(MAKE) --no-print-directory FLOW_BUILD=$(STEP3_TRIAL) STEP3_FLOW=$(STEP3_TRIAL) \
 		RTL_FILES='$$(sort $$(wildcard $(STEP3)/src/rtl/*.v))' $(STEP3_TRIAL)/7_global.odb
+
+# MEASUREMENTS
+# Routing demand at the route stage's global route of the pinned seed, with its congestion map, and wire length by
+# net class and cell area by unit and kind of the routed layout, for the fifth stepping's plan.
+step3-measure: step3
+	$(MAKE) --no-print-directory step3-trial SEED=1
+	mkdir -p $(STEP3)/measure
+	python3 scripts/measure_layout.py demand --wires-only --map $(STEP3)/measure/congestion.png \
+		--def $(STEP3)/seed1/flow/7_global.def --guide $(STEP3)/seed1/flow/7_global.guide > $(STEP3)/measure/demand.rst
+	python3 scripts/measure_layout.py wires --def $(STEP3_FLOW)/9_final.def > $(STEP3)/measure/wires.rst
+	python3 scripts/measure_layout.py cells --def $(STEP3_FLOW)/9_final.def > $(STEP3)/measure/cells.rst
+	ls $(STEP3)/measure
 
 # The views and the own checks below build the stepping first.
 ifneq ($(FLOW_BUILD),$(STEP3_FLOW))

@@ -1,4 +1,4 @@
-.PHONY: step5 step5-trial step5-clock step5-scan step5-check step5-xcheck step5-equiv step5-image step5-own
+.PHONY: step5 step5-trial step5-measure step5-clock step5-scan step5-check step5-xcheck step5-equiv step5-image step5-own
 
 # FIFTH STEPPING
 # The stepping is built from its patched RTL in build/step5/src/rtl by the base's stages in a folder of its own.
@@ -24,6 +24,17 @@ STEP5_TRIAL = $(STEP5)/seed$(SEED)/flow
 step5-trial: step5-src
 	REVISION=step5 $(MAKE) --no-print-directory FLOW_BUILD=$(STEP5_TRIAL) STEP5_FLOW=$(STEP5_TRIAL) \
 		RTL_FILES='$$(sort $$(wildcard $(STEP5)/src/rtl/*.v))' $(STEP5_TRIAL)/7_global.odb
+
+# MEASUREMENTS
+# The same measurements as the third stepping's, on the stepping's own trial and routed layout.
+step5-measure: step5
+	$(MAKE) --no-print-directory step5-trial SEED=1
+	mkdir -p $(STEP5)/measure
+	python3 scripts/measure_layout.py demand --wires-only --map $(STEP5)/measure/congestion.png \
+		--def $(STEP5)/seed1/flow/7_global.def --guide $(STEP5)/seed1/flow/7_global.guide > $(STEP5)/measure/demand.rst
+	python3 scripts/measure_layout.py wires --def $(STEP5_FLOW)/9_final.def > $(STEP5)/measure/wires.rst
+	python3 scripts/measure_layout.py cells --def $(STEP5_FLOW)/9_final.def > $(STEP5)/measure/cells.rst
+	ls $(STEP5)/measure
 
 # The views and the own checks below build the stepping first.
 ifneq ($(FLOW_BUILD),$(STEP5_FLOW))

@@ -165,13 +165,33 @@ def overlaps(box, area):
 
 # CHECKS
 
+# The keep-out is a share of the die, or one box of given size from the north-east corner on a revision's die.
+def keepout_size(settings, width, height):
+    if "keepout_size" in settings:
+        return [float(value) for value in settings["keepout_size"].split()]
+    return settings["keepout_width_share"] * width, settings["keepout_height_share"] * height
+
+
+def channel_heights(settings):
+    if "column_channels" in settings:
+        return [float(value) for value in settings["column_channels"].split()]
+    return [settings["pin_channel"]] * 6
+
+
+def gap_heights(settings):
+    if "column_gaps" in settings:
+        return [float(value) for value in settings["column_gaps"].split()]
+    return [settings["pair_gap"]] * 5
+
+
 def check_utilization(report, design, settings, masters, cells, macros):
     dbu = design["dbu"]
     width = (design["die"][2] - design["die"][0]) / dbu
     height = (design["die"][3] - design["die"][1]) / dbu
     margin_x = math.ceil(settings["core_margin"] / settings["site_width"]) * settings["site_width"]
     margin_y = math.ceil(settings["core_margin"] / settings["row_height"]) * settings["row_height"]
-    keepout = (settings["keepout_width_share"] * width - margin_x) * (settings["keepout_height_share"] * height - margin_y)
+    keepout_width, keepout_height = keepout_size(settings, width, height)
+    keepout = (keepout_width - margin_x) * (keepout_height - margin_y)
     usable = (width - 2 * margin_x) * (height - 2 * margin_y) - keepout
     rule = (cells + macros) / usable
     report.note(f"Die {width:.2f} x {height:.2f} um, synthesized cells {cells:.0f} um2, macros {macros:.0f} um2, "
@@ -180,8 +200,11 @@ def check_utilization(report, design, settings, masters, cells, macros):
         given = [float(value) for value in settings["die_size"].split()]
         if abs(width - given[0]) > 0.005 or abs(height - given[1]) > 0.005:
             report.fault(f"the die is {width:.2f} x {height:.2f} um, not the given {given[0]:.2f} x {given[1]:.2f} um")
+    if "synthesized_utilization_limit" in settings and rule > settings["synthesized_utilization_limit"]:
+        report.fault(f"synthesized utilization {100 * rule:.2f}% exceeds "
+                     f"{100 * settings['synthesized_utilization_limit']:.1f}%")
     column = sum(masters[name][1] for name, place in design["components"].values() if masters[name][3])
-    column += 6 * settings["pin_channel"] + 5 * settings["pair_gap"]
+    column += sum(channel_heights(settings)) + sum(gap_heights(settings))
     floor_height = math.ceil((column + 4 * settings["pin_channel"]) / settings["row_height"]) * settings["row_height"]
     at_floor = abs(height - 2 * margin_y - floor_height) < settings["row_height"] / 2
     # One row or one site of rounding moves the share by under 0.3%. A given die is held to its size instead.
@@ -196,14 +219,14 @@ def check_utilization(report, design, settings, masters, cells, macros):
     report.note(f"Placed cells and macros: {100 * placed / usable:.2f}% of the core less the keep-out")
     if placed / usable > settings["placed_utilization_limit"]:
         report.fault(f"placed utilization {100 * placed / usable:.2f}% exceeds "
-                     f"{100 * settings['placed_utilization_limit']:.0f}%")
+                     f"{100 * settings['placed_utilization_limit']:.1f}%")
     return width, height
 
 
 def check_keepout(report, design, settings, masters, via_layers, width, height):
     dbu = design["dbu"]
-    area = (round((1 - settings["keepout_width_share"]) * width * dbu), round((1 - settings["keepout_height_share"]) * height * dbu),
-            design["die"][2], design["die"][3])
+    keepout_width, keepout_height = keepout_size(settings, width, height)
+    area = (round((width - keepout_width) * dbu), round((height - keepout_height) * dbu), design["die"][2], design["die"][3])
     report.note(f"Keep-out: x {area[0] / dbu:.2f} to {area[2] / dbu:.2f}, y {area[1] / dbu:.2f} to {area[3] / dbu:.2f}")
     for x, y, count_x, count_y, step_x, step_y in design["rows"]:
         row = (x, y, x + count_x * step_x, y + round(settings["row_height"] * dbu) * count_y)
@@ -270,6 +293,28 @@ def check_pins(report, design, settings, area):
             if layer not in settings["pin_layers"].split():
                 report.fault(f"pin {name} is on {layer}")
 
+    # On a revision's die each edge keeps the released order of its pins; the clock pin may stand apart.
+    if "pin_order" not in settings:
+        return
+    released = defaultdict(list)
+    for line in open(settings["pin_order"]):
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "die":
+            continue
+        if len(fields) != 6:
+            report.fault(f"{settings['pin_order']}: unparsed line {line.strip()}")
+            continue
+        if fields[2] != "clk" or "clock_pin_x" not in settings:
+            released[fields[0]].append(fields[2])
+    for edge, names in released.items():
+        axis = 1 if edge in ("west", "east") else 0
+        placed = sorted((int(design["pins"][name][2][axis]), name) for name in names
+                        if name in design["pins"] and design["pins"][name][2])
+        if [name for position, name in placed] != names:
+            moved = [name for (position, name), wanted in zip(placed, names) if name != wanted]
+            report.fault(f"the {edge} edge's pins are not in the released order, first at {moved[0] if moved else '?'}")
+    report.note(f"Pins: {sum(len(names) for names in released.values())} in the released order of {settings['pin_order']}")
+
 
 def check_macros(report, design, masters, settings):
     dbu = design["dbu"]
@@ -286,7 +331,8 @@ def check_macros(report, design, masters, settings):
         return named[0]
 
     last_top = None
-    for lower, upper in PAIRS:
+    channels = channel_heights(settings)
+    for (lower, upper), wanted in zip(PAIRS, channels):
         lower, upper = macro(lower), macro(upper)
         if not lower or not upper:
             continue
@@ -294,14 +340,27 @@ def check_macros(report, design, masters, settings):
         if low_place[2] != "FS" or up_place[2] != "N":
             report.fault(f"{lower} is {low_place[2]} and {upper} is {up_place[2]}, not MX below R0")
         channel = (up_place[1] - low_place[1]) / dbu - masters[found[lower][0]][1]
-        if abs(channel - settings["pin_channel"]) > 0.01:
-            report.fault(f"the channel between {lower} and {upper} is {channel:.2f} um")
+        if abs(channel - wanted) > 0.01:
+            report.fault(f"the channel between {lower} and {upper} is {channel:.2f} um, not {wanted:.2f}")
         if last_top is not None and low_place[1] < last_top:
             report.fault(f"{lower} is not north of the pair below it")
         last_top = up_place[1] + masters[found[upper][0]][1] * dbu
     hold = macro("u_hold")
-    if hold and (found[hold][1][2] != "N" or last_top is None or found[hold][1][1] - last_top < settings["pin_channel"] * dbu):
+    if hold and (found[hold][1][2] != "N" or last_top is None or found[hold][1][1] - last_top < channels[5] * dbu - 1):
         report.fault(f"{hold} is not upright above its own pin channel")
+
+    # A revision whose macros stand on the row and site grid says so with the column's x on the site grid.
+    if "column_south_room" in settings:
+        margin_x = math.ceil(settings["core_margin"] / settings["site_width"]) * settings["site_width"]
+        margin_y = math.ceil(settings["core_margin"] / settings["row_height"]) * settings["row_height"]
+        site, row = round(settings["site_width"] * dbu), round(settings["row_height"] * dbu)
+        for name, (master, place) in sorted(found.items()):
+            if (place[0] - round(margin_x * dbu)) % site or (place[1] - round(margin_y * dbu)) % row:
+                report.fault(f"{name} at ({place[0] / dbu:.2f}, {place[1] / dbu:.2f}) is off the row and site grid")
+        bottom = min(place[1] for master, place in found.values()) / dbu
+        if abs(bottom - margin_y - settings["column_south_room"]) > settings["row_height"] / 2:
+            report.fault(f"the column starts {bottom - margin_y:.2f} um above the core, "
+                         f"not {settings['column_south_room']:.2f}")
     report.note(f"Macros: {len(found)} found")
 
 

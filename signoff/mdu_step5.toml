@@ -1,4 +1,4 @@
-include = ["signoff/mdu_step5.limits.toml", "signoff/mdu_power.toml"]
+include = ["signoff/mdu_step5.limits.toml", "signoff/mdu_step5_power.toml"]
 design = "build/step5/design.json"
 
 # FIFTH STEPPING
