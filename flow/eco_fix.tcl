@@ -282,6 +282,17 @@ if {[missed min]} {
     incr edits
 }
 
+# ELECTRICAL LIMITS
+# A revision may also mend the capacitance and slew limits on the extracted wires, with a margin in percent: power
+# recovery sizes drivers against timing alone, and one repair buffer of the fifth stepping ended 1.7 fF over its
+# 600 fF limit in the sign-off run's own extraction.
+if {[info exists eco_electrical_margin]} {
+    set over [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+    puts "ECO: $over capacitance and slew limits missed before the repair"
+    repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
+    incr edits
+}
+
 # SHIFT MODE
 # The scan paths are timed with scan_en high only; their constraints replace those of func here.
 read_sdc -mode shift constraints/mdu_shift.sdc

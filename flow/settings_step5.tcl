@@ -11,20 +11,21 @@ set synthesized_utilization_limit 0.527
 set placed_utilization_limit 0.621
 
 # MACRO COLUMN
-# Each macro's lower edge stands on the row and site grid. With the macros 64.36 um tall, channels of 52.82 um and
-# blocked gaps of 3.68 um keep every edge on a row, and the hold macro's channel, which follows a gap, is 14 rows.
-# Taller channels for the fullest mouths (60.38 um at bank 0 and the current store) took more from the rooms at the
-# column's ends than they gave (run r21). The rooms below and above the column are shared in proportion to the
-# tracks that crossed them in the third stepping (586 and 427).
+# Each macro's lower edge stands on the row and site grid. With the macros 64.36 um tall, channels of 52.82 or
+# 56.60 um and blocked gaps of 3.68 um keep every edge on a row, and the hold macro's channel, which follows a gap, is
+# 14 rows. Taller channels for the fullest mouths (60.38 um at bank 0 and the current store) took more from the
+# rooms at the column's ends than they gave, and bank 3's mouth overflowed by a track at seed 3 at 52.82 um (run
+# r21). The rooms below and above the column are shared about in proportion to the tracks that crossed them in the
+# third stepping (570 and 427).
 # The strip west of the column carries the fill and current input registers and the fill bus to the four bank
 # channels. At 60 um its vertical routes overflowed beside the current pins (4 tracks at the pinned seed); at 71 um
 # it has a fifth more tracks. The column's sides fall on the global router's 7.2 um grid (x 86.40 to 870.88), since
 # single tracks overflowed in the grid cells that a side split.
 set column_x 86.40
-set column_channels {52.82 52.82 52.82 52.82 52.82 52.92}
+set column_channels {52.82 52.82 52.82 52.82 56.60 52.92}
 set column_gaps {3.68 3.68 3.68 3.68 3.68}
 set column_south_room 170.10
-set column_north_room 120.0
+set column_north_room 115.0
 
 # PINS
 set pin_order flow/pins_step3.txt
@@ -50,6 +51,7 @@ set spare_reserve_master sg13g2_buf_4
 set power_setup_margin 0.05
 set power_hold_margin 0.05
 set constant_ports {scan_en test_mode}
+set eco_electrical_margin 5
 
 # PLACEMENT
 set routability_args {-routability_driven -routability_inflation_ratio_coef 3 -routability_target_rc_metric 0.9}
