@@ -242,6 +242,45 @@ foreach inst [$block getInsts] {
 }
 puts "Placement: $port_buffers input ports buffered after buffer_ports"
 repair_design -case_ports
+
+# TIE SHARING
+# The repair gives each tied SRAM pin a tie cell of its own. A revision may have one tie cell serve up to tie_share
+# neighbouring pins of the same macro and value, the middle one of each run along the macro's edge.
+if {[info exists tie_share]} {
+    set runs {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm L_HI]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm L_LO]
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+        if {[llength $loads] != 1 || ![is_macro [[lindex $loads 0] getInst]]} continue
+        set load [lindex $loads 0]
+        dict lappend runs "[[$load getInst] getName] [$output getMTerm]" \
+            [list [[$load getBBox] xMin] $inst $output $load]
+    }
+    set shared 0
+    dict for {key members} $runs {
+        set members [lsort -integer -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $tie_share} {
+            set run [lrange $members $first [expr {$first + $tie_share - 1}]]
+            set keeper [lindex $run [expr {[llength $run] / 2}]]
+            set net [[lindex $keeper 2] getNet]
+            foreach member $run {
+                if {$member eq $keeper} continue
+                lassign $member x inst output load
+                set old [$load getNet]
+                $load disconnect
+                $load connect $net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $old
+                incr shared
+            }
+        }
+    }
+    puts "Placement: $shared tie cells removed, their pins shared in runs of up to $tie_share"
+}
 detailed_placement
 estimate_parasitics -placement
 puts "Placement: [expr {[clock seconds] - $started}] s"

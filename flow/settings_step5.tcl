@@ -54,6 +54,9 @@ set constant_ports {scan_en test_mode}
 set eco_electrical_margin 5
 
 # PLACEMENT
+# The SRAMs' 2,248 tied test and mask pins each had a tie cell, 16,330 um2 or 1.7% of the placed cells, and the
+# layout first placed 0.02% more than the bar allows. One tie cell serves up to 8 neighbouring pins.
+set tie_share 8
 set routability_args {-routability_driven -routability_inflation_ratio_coef 3 -routability_target_rc_metric 0.9}
 set route_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 

@@ -1,4 +1,4 @@
-.PHONY: step5 step5-trial step5-measure step5-clock step5-scan step5-check step5-xcheck step5-equiv step5-image step5-own
+.PHONY: step5 step5-trial step5-measure step5-check-bad step5-clock step5-scan step5-check step5-xcheck step5-equiv step5-image step5-own
 
 # FIFTH STEPPING
 # The stepping is built from its patched RTL in build/step5/src/rtl by the base's stages in a folder of its own.
@@ -75,6 +75,18 @@ step5-check: step5
 		--settings flow/settings.tcl --settings flow/settings_step5.tcl --spares spare_ \
 		> $(STEP5_FLOW)/logs/check_floorplan.log 2>&1; \
 		status=$$?; cat $(STEP5_FLOW)/logs/check_floorplan.log; exit $$status
+
+# The check on a bad input: the final layout with the rows below the keep-out stretched east to where a keep-out
+# of a fifth of the die's width would start, as a floorplan that took the keep-out from shares would have them.
+step5-check-bad: step5
+	mkdir -p $(STEP5)/check_bad
+	python3 scripts/stretch_rows.py --def $(STEP5_FLOW)/9_final.def --out $(STEP5)/check_bad/shares.def \
+		--keepout-height 370.44
+	if python3 scripts/check_floorplan.py --def $(STEP5)/check_bad/shares.def --netlist $(STEP5_FLOW)/synth/mdu_synth.v \
+		--settings flow/settings.tcl --settings flow/settings_step5.tcl --spares spare_ > $(STEP5)/check_bad/check.log 2>&1; then \
+		echo "FAIL the floorplan check passed rows in the keep-out"; exit 1; \
+	fi
+	grep -c "reaches into the keep-out" $(STEP5)/check_bad/check.log | sed 's/$$/ rows in the keep-out: the floorplan check fails as it should/'
 
 step5-xcheck: step5-src
 	scripts/xcheck.sh $(STEP5)/src/rtl $(STEP5)/xcheck
