@@ -221,6 +221,56 @@ set trim_count 0
 set violations {0 0}
 extract_corners 8_eco_before
 slack_summary "ECO before, func"
+
+# FLIPPED ROWS ON MACROS
+# A revision may cut a flipped row that lies right above a macro of the given masters, over the macro's width and
+# halo, where the row's n-well faces the macro's own too closely. The row's cells there move up a row and are
+# legalized with the others held, and their nets are routed again.
+if {[info exists cut_flipped_rows]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set height [expr {round($row_height * $dbu)}]
+    begin_edits
+    set cut 0
+    set moved 0
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getName] ni $cut_flipped_rows} continue
+        set box [$macro getBBox]
+        set low [expr {[$box xMin] - $halo}]
+        set high [expr {[$box xMax] + $halo}]
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row getOrient] ne "MX" || [$row_box yMin] < [$box yMax] || [$row_box yMin] >= [$box yMax] + $height
+                || [$row_box xMax] <= $low || [$row_box xMin] >= $high} continue
+            foreach inst [$block getInsts] {
+                set cell [$inst getBBox]
+                if {[[$inst getMaster] isBlock] || [$cell yMin] != [$row_box yMin] || [$cell xMax] <= $low
+                    || [$cell xMin] >= $high} continue
+                $inst setPlacementStatus PLACED
+                $inst setLocation [$cell xMin] [expr {[$cell yMin] + $height}]
+                incr moved
+            }
+            lassign [$row getOrigin] x y
+            set name [$row getName]
+            set site [$row getSite]
+            set spacing [$row getSpacing]
+            set end [expr {$x + [$row getSiteCount] * $spacing}]
+            odb::dbRow_destroy $row
+            set west [expr {($low - $x) / $spacing}]
+            if {$west > 0} {
+                odb::dbRow_create $block ${name}_west $site $x $y MX HORIZONTAL $west $spacing
+            }
+            set start [expr {$x + int(ceil(double($high - $x) / $spacing)) * $spacing}]
+            if {$end > $start} {
+                odb::dbRow_create $block ${name}_east $site $start $y MX HORIZONTAL [expr {($end - $start) / $spacing}] $spacing
+            }
+            incr cut
+        }
+    }
+    puts "ECO: $cut flipped rows cut above macros, $moved cells moved"
+    end_edits "ECO, flipped rows"
+    extract_corners 8_eco_rows
+}
 set rounds {1 2 3}
 if {[info exists trim_rounds]} {
     set rounds $trim_rounds

@@ -53,6 +53,12 @@ set power_hold_margin 0.05
 set constant_ports {scan_en test_mode}
 set eco_electrical_margin 5
 
+# WELLS ABOVE THE HOLD MACRO
+# The row right above the hold macro is flipped, so its n-well faces the macro's own at under the kit's 1.8 um, and
+# rule NW.b1 failed 260 times along the macro's east end (run r22). The ECO stage cuts a flipped row above a macro
+# of these masters over the macro's width.
+set cut_flipped_rows {RM_IHPSG13_1P_256x64_c2_bm_bist}
+
 # PLACEMENT
 # The SRAMs' 2,248 tied test and mask pins each had a tie cell, 16,330 um2 or 1.7% of the placed cells, and the
 # layout first placed 0.02% more than the bar allows. One tie cell serves up to 8 neighbouring pins.
