@@ -245,7 +245,8 @@ repair_design -case_ports
 
 # TIE SHARING
 # The repair gives each tied SRAM pin a tie cell of its own. A revision may have one tie cell serve up to tie_share
-# neighbouring pins of the same macro and value, the middle one of each run along the macro's edge.
+# neighbouring pins of the same macro and value, the middle one of each run along the macro's edge. The kept cells
+# and their nets are marked untouchable, or the tree stage gives every pin its own cell again.
 if {[info exists tie_share]} {
     set runs {}
     foreach inst [$block getInsts] {
@@ -277,6 +278,8 @@ if {[info exists tie_share]} {
                 odb::dbNet_destroy $old
                 incr shared
             }
+            [lindex $keeper 1] setDoNotTouch 1
+            $net setDoNotTouch 1
         }
     }
     puts "Placement: $shared tie cells removed, their pins shared in runs of up to $tie_share"
