@@ -320,6 +320,21 @@ if {[info exists power_setup_margin]} {
     source [file join [file dirname [info script]] eco_power.tcl]
 }
 
+# ELECTRICAL LIMITS
+# A revision may also mend the capacitance and slew limits on the extracted wires, with a margin in percent, in a
+# round of its own ahead of the timing repair, which then times its buffers on extracted wires: power recovery sizes
+# drivers against timing alone, and one repair buffer of the fifth stepping ended 1.7 fF over its 600 fF limit in
+# the sign-off run's own extraction.
+if {[info exists eco_electrical_margin]} {
+    begin_edits
+    set over [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+    puts "ECO: $over capacitance and slew limits missed before the repair"
+    repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
+    end_edits "ECO, electrical limits"
+    extract_corners 8_eco_electrical
+    slack_summary "ECO after the electrical limits, func"
+}
+
 # FUNCTIONAL MODE
 begin_edits
 set edits 0
@@ -329,17 +344,6 @@ if {[missed max]} {
 }
 if {[missed min]} {
     repair_timing -hold -hold_margin 0.0 {*}$hold_args
-    incr edits
-}
-
-# ELECTRICAL LIMITS
-# A revision may also mend the capacitance and slew limits on the extracted wires, with a margin in percent: power
-# recovery sizes drivers against timing alone, and one repair buffer of the fifth stepping ended 1.7 fF over its
-# 600 fF limit in the sign-off run's own extraction.
-if {[info exists eco_electrical_margin]} {
-    set over [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-    puts "ECO: $over capacitance and slew limits missed before the repair"
-    repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
     incr edits
 }
 
