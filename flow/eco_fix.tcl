@@ -313,6 +313,45 @@ if {[info exists trim_leaf_window]} {
         global_route -end_incremental -allow_congestion
     }
 }
+# EARLY SINKS
+# The trim and the early leaves move whole leaves, and cannot reach a flop that lies so near its leaf's driver that
+# it is clocked well before the rest of its leaf. Where a revision sets trim_sink_window, each clk flop that arrives
+# more than that before the latest flop gets a buffer ahead of its clock pin alone, as long as it then stays 0.1 ns
+# under the latest. Arrivals are the middle of each flop's early and late arrival at the slow corner, as the clock
+# report counts them, on the wires extracted above.
+if {[info exists trim_sink_window]} {
+    set sink_times {}
+    set sink_pins {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        sta::with_output_to_variable report [list report_arrival -scene slow -digits 6 $pin]
+        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+            fault "no arrival at the slow corner read for [get_full_name $pin]"
+        }
+        lappend sink_times [expr {($early + $late) / 2}]
+        lappend sink_pins $pin
+    }
+    set late [tcl::mathfunc::max {*}$sink_times]
+    set early [tcl::mathfunc::min {*}$sink_times]
+    begin_edits
+    set padded 0
+    foreach pin $sink_pins time $sink_times {
+        if {$time < $late - $trim_sink_window && $time + 0.1 < $late} {
+            set name clk_trim[incr ::trim_count]
+            insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name ${name}_out
+            incr padded
+        }
+    }
+    puts [format "ECO: clk flops at %.3f to %.3f ns (middle of early and late), %d early flops padded" \
+        $early $late $padded]
+    if {$padded} {
+        end_edits "ECO, early flops"
+        extract_corners 8_eco_sinks
+    } else {
+        global_route -end_incremental -allow_congestion
+    }
+}
 slack_summary "ECO after the clock trim, func"
 
 # POWER RECOVERY

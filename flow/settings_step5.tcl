@@ -73,6 +73,10 @@ set gate_at_zone 1
 set trim_shares {0.05 0.5 0.95}
 set trim_rounds {1 2 3 4}
 set trim_leaf_window 0.14
+# One flop of the current store, next to its leaf's driver, came 11 ps before every other flop and set a skew of
+# 154 ps on the sign-off run's wires (run r22's first layout); flops over 140 ps before the latest get a buffer
+# of their own.
+set trim_sink_window 0.140
 
 # PARASITICS
 source [file join [file dirname [info script]] extract_fresh.tcl]
