@@ -101,3 +101,18 @@ mdu_step4,setup_slack_ns,0.182207
 mdu_step4,synth_cells,42494
 mdu_step4,timed_endpoints,55598
 mdu_step4,wire_length_um,4.37979e+06
+mdu_step5,bench_mb_cycles,2728
+mdu_step5,cell_area_um2,928695
+mdu_step5,core_area_um2,2.63741e+06
+mdu_step5,die_area_um2,2.73841e+06
+mdu_step5,excepted_endpoints,336
+mdu_step5,exceptions,16
+mdu_step5,hold_slack_ns,0.06962
+mdu_step5,max_delays_ns,7.1428
+mdu_step5,mb_energy_nj,671.146
+mdu_step5,period_ns,7.1428
+mdu_step5,power_mw,34.4433
+mdu_step5,setup_slack_ns,0.127129
+mdu_step5,synth_cells,43793
+mdu_step5,timed_endpoints,52238
+mdu_step5,wire_length_um,4.14512e+06
