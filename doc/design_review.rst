@@ -452,3 +452,84 @@ and 2 were not part of it.
        with propagated clocks and the sign-off run's extraction. Placed runs
        judge only new RTL.
      - the plan's timing section names run r15
+
+Review of the fifth stepping (area recovery)
+--------------------------------------------
+
+The plan's section on the fifth stepping was reviewed against the
+requirements, the whole plan, the base plan's floorplan, power grid and
+clock sections, the run records of the third and fourth steppings, the
+recorded figures, the floorplan, settings and placement scripts, the kit's
+macro outlines and layer pitches, and the third stepping's layout picture,
+before the stepping's floorplan was written. The floorplan check, the clock
+tree, power grid, routing and spare scripts, the timing reports and the
+congestion maps were not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - AR1
+     - The macro column no longer fits with the flow's end room. It is
+       1,148.38 um tall, and the floorplan script's floor of four channels
+       raises a 1.40:1 die to 2,753,149 um2, over the slot. Without the
+       floor the room below the column falls from 147 to 110 um, where the
+       base overflowed by 73 tracks.
+     - high
+     - The stepping gives the room below the column in place of the floor,
+       sized from the measured tracks below (570) and above (427) the
+       column. The column stands on the row grid with 52.82 and 56.60 um
+       channels and 3.68 um gaps (1,101.58 um), on a 1.356:1 die that is
+       23 um taller than at 1.40:1, which leaves 170.10 um below and
+       119.36 um above it.
+     - the tracks below and above the column in the plan (run r20); the
+       route stage's global route of each candidate (run r21)
+   * - AR2
+     - The 46% starting utilization cannot hold on this die, and the plan's
+       45% to 50% mixed two bases.
+     - high
+     - The slot replaces the 46% target for this stepping alone. The plan
+       derives 52.7% at synthesis and 62.1% placed for the third stepping's
+       netlist on the stepping's die, on the core less the keep-out, and
+       the stepping's floorplan check takes them as its bars.
+     - the stepping's floorplan check (52.60% and 61.16%, run r22); the
+       README's utilization row
+   * - AR3
+     - The robustness rule was undefined, and the released die already
+       fails it.
+     - high
+     - The rule is judged at the route stage's global route after spares,
+       tree and repair (the trial stage, ``make step5-trial SEED=N``), at
+       the pinned seed and at seeds 2 and 3. The third stepping's netlist on
+       the released die gives 0, 5 and 7 tracks. The stepping's floorplan,
+       candidate P of run r21, gives 0, 0 and 0; candidates Q and R change
+       only the ECO stage after that global route.
+     - runs r20 and r21
+   * - AR4
+     - Skew of 150 ps and insertion of 2 ns were not both met on sign-off
+       wires, because the trim pads early leaves to the latest zone.
+     - medium
+     - We first hung each zone on the register tree at its flops' mean
+       arrival, to shorten the latest zone. The placement estimate showed
+       the latest flops on the register tree itself, so that change was
+       taken back. The stepping's tree on the smaller die, with the third
+       stepping's rules and the ECO stage's trim on extracted wires, first
+       reached 154 ps (one current-store flop 11 ps before the rest); with
+       a buffer of its own for each flop clocked over 140 ps before the
+       latest it meets both aims: 146 ps and 1.820 to 1.966 ns at slow.
+     - the own clock report on the sign-off run's wires (run r22)
+   * - AR5
+     - Share-based keep-out, guides and pin ranges shrink the keep-out with
+       the die and reach 1 to 5 um into the released box.
+     - medium
+     - One box of 412.80 x 370.44 um of die from the north-east corner,
+       read by the floorplan, the placement guides, the pin ranges and the
+       floorplan check.
+     - the stepping's floorplan check, seen to fail on the final layout
+       with its rows stretched to a keep-out from shares (``make
+       step5-check-bad``, 145 rows in the keep-out, run r22)

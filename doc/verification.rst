@@ -1063,6 +1063,24 @@ Neither check sees everything:
 * The lane check traces where each pel comes from, not its value, which the
   records cover. Pels of opposite lines outside the window are not traced.
 
+Fifth stepping
+~~~~~~~~~~~~~~
+
+The fifth stepping is the third stepping's RTL with the ID 0x4D445505, so
+its bench patch (``eco/6_area/bench.patch``) changes only the ID that the
+configuration run expects. It adds no case, since the stepping's draw of
+mutants meets the bars without one, and it removes or weakens no check. The
+workload run and its cases are unchanged.
+
+The sign-off run of the stepping (run r22) catches 26 of 30 mutants
+(86.7%) and 19 of 20 in the control draw, with three proved equivalent and
+two set aside by the check's rule. The survivors are the third stepping's
+(7, 8, 19 and 29, and 93 in control), and the reasons given above for each
+stand, since the RTL is the same but for the ID. Coverage is 100% of lines
+and branches. The bench's runs took 52 s in that run, with other jobs on
+the machine, over the 40 s above which the sign-off tool notes slow gate
+simulation and mutants.
+
 Bench time
 ~~~~~~~~~~
 

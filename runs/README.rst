@@ -292,6 +292,37 @@ are ideal.
      - 0
      - 0
      - 975,171
+   * - r20 third stepping measured
+     - 4cd56be
+     - the third stepping's layout to GDS, and its trial stage at placer seeds 1, 2 and 3 to the route
+       stage's global route on the released die
+     - 
+     - 
+     - 
+     - 
+     - 0, 5, 7 (seeds 1, 2, 3)
+     - 
+     - 950,796
+   * - r21 fifth stepping floorplans
+     - c6594ad to bf4ac9e
+     - candidates A to R at the route stage's global route (seeds 1, 2, 3); K, M and O to R laid out
+     - 
+     - 
+     - 
+     - 
+     - 0, 0, 0 for P to R
+     - 
+     - 
+   * - r22 fifth stepping
+     - bf4ac9e
+     - whole sign-off with --record (SIGNOFF PASS); own scripts pass
+     - 0.127
+     - 0
+     - 0.074
+     - 0.070
+     - 0
+     - 0
+     - 928,695
 
 Records
 -------
@@ -339,6 +370,16 @@ Records
   r17g_signoff.txt and r19_release_step4.txt)
 * r18 the fourth stepping's mutants check alone, run again on the sources of
   commit 866b51f to try its tool row once more (excerpt r18_mutants.txt)
+* r20 the third stepping measured for the fifth stepping's plan, and its
+  robustness baseline (r20_step3_measure_baseline.rst, generated tables
+  r20_step3_measure.rst, picture images/r20_step3_congestion.png)
+* r21 the fifth stepping's floorplan candidates, and candidate K signed off
+  as a check (r21_step5_floorplans.rst)
+* r22 the fifth stepping laid out and signed off, with the before-and-after
+  table against the third stepping (r22_step5_signoff.rst, excerpt
+  r22_signoff.txt, generated tables r22_step5_measure.rst and
+  r22_power_fifth_stepping.rst, pictures images/r22_step5_routed.png and
+  images/r22_step5_congestion.png)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,
