@@ -323,6 +323,27 @@ are ideal.
      - 0
      - 0
      - 928,695
+   * - r23 make signoff, clean checkout
+     - a9f9eb1
+     - all eight layouts to GDS and whole sign-off, side by side in 172 minutes (SIGNOFF PASS for seven,
+       SIGNOFF OPEN for the fourth stepping on its mutants tool row): release 1.4
+     - 0.757, 0.277, 0.268, 0.267, 0.267, 0.350, 0.182, 0.127
+     - 0
+     - 0.066, 0.066, 0.066, 0.066, 0.066, 0.001, 0.067, 0.074
+     - 0.050, 0.222, 0.273, 0.273, 0.273, 0.054, 0.096, 0.070
+     - 0
+     - 0
+     - 892,705, 935,151, 935,900, 946,035, 946,035, 950,796, 975,171, 928,695
+   * - r24 fifth stepping, release bars
+     - a9f9eb1 layout of r23
+     - whole sign-off with --release (SIGNOFF PASS)
+     - 0.127
+     - 0
+     - 0.074
+     - 0.070
+     - 0
+     - 0
+     - 928,695
 
 Records
 -------
@@ -380,6 +401,10 @@ Records
   r22_signoff.txt, generated tables r22_step5_measure.rst and
   r22_power_fifth_stepping.rst, pictures images/r22_step5_routed.png and
   images/r22_step5_congestion.png)
+* r23 make signoff from a clean checkout of commit a9f9eb1 with eight
+  layouts side by side, and r24 the fifth stepping with the release bars:
+  release 1.4 (r23_release_1_4.rst, excerpts r23a_signoff.txt to
+  r23h_signoff.txt and r24_release_step5.txt)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,

@@ -41,10 +41,11 @@ found seven such flops, and the skew fell to 146 ps. Every figure below is
 the second layout's.
 
 The robustness rule is judged at the route stage's global route, after
-spares, tree and repair, which commits ef8dadc and bf4ac9e do not change:
-the trials of run r21 for candidate P (seeds 1, 2 and 3) stand for this
-layout, and the pinned seed's trial of ``make step5-measure`` in this run
-again shows no overflow.
+spares, tree and repair, which commits ef8dadc and bf4ac9e do not change.
+The trials were run again on commit bf4ac9e: ``make step5-trial SEED=2``
+and ``SEED=3`` each end with ``Route: trial ends at the global route with
+an overflow of 0 tracks``, and the pinned seed's trial inside ``make
+step5-measure`` shows none either, as for candidate P in run r21.
 
 .. image:: images/r22_step5_routed.png
    :width: 600
