@@ -165,7 +165,12 @@ Hint
    * - 21
      - ``top_field_first``
      - field order of the picture, selects the dual-prime scale factors
-   * - 31:22
+   * - 22
+     - ``frame_only``
+     - the picture uses frame prediction only (``frame_pred_frame_dct`` set):
+       the decision takes frame or none. Read in revision 6 alone, reserved
+       and ignored in the others
+   * - 31:23
      - reserved
      - ignored
 
@@ -268,8 +273,8 @@ lines.
 
 A cost field holds 131071 (all ones) when its mode has no valid candidate,
 and ``dp_cost`` also when dual-prime is not evaluated. Mode 3 means that no
-mode has a valid candidate. Its vector, select, differential and offset
-fields are then 0.
+mode has a valid candidate, or, with ``frame_only`` set, that frame has none.
+Its vector, select, differential and offset fields are then 0.
 
 Search
 ------
@@ -480,6 +485,15 @@ no higher than the dual-prime cost, otherwise dual-prime. A mode without a
 valid candidate counts as all ones, and when all three are all ones the mode
 is none (3).
 
+In revision 6, a macroblock whose hint has ``frame_only`` set takes frame
+whenever the frame tracker holds a valid candidate, and none (3) otherwise,
+whatever the field and dual-prime costs. The search, the trackers and the
+three cost fields of the record are as without the bit, so the record still
+reports the field and dual-prime costs that were found, and the predictors
+follow the chosen mode. Sources clear ``dual_prime`` in such pictures. Where
+both bits are set, dual-prime is still searched, with its cycles, and never
+chosen. A valid frame cost is at most 256 x 255 + 255 x 36 = 74,460.
+
 Registers
 ---------
 
@@ -504,10 +518,12 @@ An access to an address outside the table ends with ``apb_pslverr`` and reads
      - ID
      - 31:0
      - RO
-     - 0x4D445501, 0x4D445502 or 0x4D445503
-     - block identity and revision. Bits 1:0 are the revision field, 1 in
-       the base revision, 2 in the second stepping from release 1.1 and 3
-       in the third stepping
+     - 0x4D445501 to 0x4D445506
+     - block identity and revision. Bits 2:0 are the revision field: 1 in
+       the base revision, 2 in the second stepping from release 1.1, 3 in
+       the third stepping, 4 in the fourth (160 MHz) stepping, 5 in the
+       fifth (area recovery) stepping and 6 in change 4 on the fifth
+       stepping (``frame_only``)
    * - 0x004
      - SEARCH
      - 7:0

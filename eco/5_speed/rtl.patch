@@ -1,22 +1,3 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 7e92e35..3145f93 100644
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -504,10 +504,10 @@ An access to an address outside the table ends with ``apb_pslverr`` and reads
-      - ID
-      - 31:0
-      - RO
--     - 0x4D445501, 0x4D445502 or 0x4D445503
--     - block identity and revision. Bits 1:0 are the revision field, 1 in
--       the base revision, 2 in the second stepping from release 1.1 and 3
--       in the third stepping
-+     - 0x4D445501, 0x4D445502, 0x4D445503 or 0x4D445504
-+     - block identity and revision. Bits 2:0 are the revision field, 1 in
-+       the base revision, 2 in the second stepping from release 1.1, 3 in
-+       the third stepping and 4 in the fourth (160 MHz) stepping
-    * - 0x004
-      - SEARCH
-      - 7:0
 diff --git a/rtl/mdu.v b/rtl/mdu.v
 index 6fe8e35..3fc21c0 100644
 --- a/rtl/mdu.v
