@@ -1,5 +1,5 @@
-.PHONY: eco1-src eco2-src eco3-src step3-src step4-src step5-src eco1-bench eco2-bench eco3-bench step3-bench step4-bench \
-	step5-bench
+.PHONY: eco1-src eco2-src eco3-src step3-src step4-src step5-src eco4-src eco1-bench eco2-bench eco3-bench step3-bench \
+	step4-bench step5-bench eco4-bench
 
 # ECO SOURCES
 # build/ecoN/src holds copies of the sources with the model, RTL and bench patches of changes 1 to N applied in
@@ -19,6 +19,9 @@ ECO_PATCHES_STEP3 = $(ECO_PATCHES_2) eco/3_revision/bench.patch eco/4_power/rtl.
 ECO_PATCHES_STEP4 = $(ECO_PATCHES_STEP3) eco/5_speed/rtl.patch $(wildcard eco/5_speed/bench.patch)
 # The fifth stepping is the third with the ID 0x4D445505, laid out on a die 10% smaller.
 ECO_PATCHES_STEP5 = $(ECO_PATCHES_STEP3) eco/6_area/rtl.patch eco/6_area/bench.patch
+# Change 4 is frame-only prediction on the fifth stepping, made on its metal layers, with the ID 0x4D445506.
+ECO_PATCHES_ECO4 = $(ECO_PATCHES_STEP5) $(wildcard eco/7_frame_only/model.patch) eco/7_frame_only/rtl.patch \
+	$(wildcard eco/7_frame_only/bench.patch)
 
 # Paths of the copy's design.json made relative to the repository root, and every run given the copy's cases.
 ECO_DESIGN_JSON = import json, sys; \
@@ -78,6 +81,11 @@ step5-src: build/step5/design.json
 build/step5/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_STEP5))
 	$(call eco_copy,build/step5,$(ECO_PATCHES_STEP5))
 
+eco4-src: build/eco4/design.json
+
+build/eco4/design.json: $(call content,$(ECO_SOURCES) $(ECO_PATCHES_ECO4))
+	$(call eco_copy,build/eco4,$(ECO_PATCHES_ECO4))
+
 # Synthesis of a change starts from its copied RTL.
 build/eco1/src/rtl/mdu.v: build/eco1/design.json ;
 
@@ -90,6 +98,8 @@ build/step3/src/rtl/mdu.v: build/step3/design.json ;
 build/step4/src/rtl/mdu.v: build/step4/design.json ;
 
 build/step5/src/rtl/mdu.v: build/step5/design.json ;
+
+build/eco4/src/rtl/mdu.v: build/eco4/design.json ;
 
 # ECO BENCH
 # Each copy runs its own bench script from its own root, so its logs go to build/ecoN/src/build/bench.
@@ -110,3 +120,6 @@ step4-bench: build/step4/design.json
 
 step5-bench: build/step5/design.json
 	build/step5/src/scripts/run_bench.sh
+
+eco4-bench: build/eco4/design.json
+	build/eco4/src/scripts/run_bench.sh
