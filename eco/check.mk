@@ -32,6 +32,18 @@ eco-check-selftest: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/9_final.odb $(ECO1_BUI
 		--netlist $(FLOW_BUILD)/9_final.v --out $(ECO_CHECK_DIR) --max-moved $(ECO_MAX_MOVED) \
 		--eco-start $(ECO1_BUILD)/8_eco.def --eco-final $(ECO2_BUILD)/9_final.def --eco-netlist $(ECO2_BUILD)/9_final.v
 
+# JOINED SPARE FLOPS
+# One spare flop of the fifth stepping's final layout joined as a metal fix would join it: clocked from its group's
+# reserve leaf and stitched into the nearest link of its clock's chains. Joined badly, it is left off the chain,
+# clocked by its tie, given a tied scan enable or a chain of the other clock, or left out of the frozen exceptions.
+# The ECO check and the scan shift must pass the good copy and fail each bad one. The stepping must be built.
+JOINED_SPARE_DIR ?= build/joined_spare
+
+.PHONY: joined-spare-bad
+joined-spare-bad:
+	python3 tests/joined_spare_bad.py --def $(STEP5_FLOW)/9_final.def --netlist $(STEP5_FLOW)/9_final.v \
+		--out $(JOINED_SPARE_DIR)
+
 # OWN SIGN-OFF SCRIPTS ON THE CHANGED LAYOUTS
 # The equivalence of the final netlist with the patched RTL, the clock report, the scan shift through every chain,
 # the ECO check against the start and the four-state check of the patched RTL, each for one change; every part

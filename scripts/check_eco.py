@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -12,6 +14,8 @@ SUPPLY_NETS = ("VDD", "VSS")
 STRAP_LAYERS = {"Metal5", "TopMetal1"}
 TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
 SPARE_TIED_PINS = ("CLK", "SCD", "SCE", "D", "RESET_B")
+JOINED_PINS = ("CLK", "D", "SCD", "SCE", "RESET_B", "Q")
+RESERVE_LEAF = re.compile(r"clk_reserve_\w+")
 REGIONS = {
     "cost": lambda name: name.startswith("u_cost.") and not re.match(r"u_cost\.u_\w+_tracker\.", name),
     "tracker": lambda name: re.match(r"u_cost\.u_\w+_tracker\.", name) is not None,
@@ -88,6 +92,34 @@ def read_verilog(path, masters):
     return {"components": components, "nets": dict(nets), "pins": pins}
 
 
+def frozen_exceptions(path):
+    """The except names of the [frozen] table in a sign-off configuration or the files that it includes."""
+    names, found, pending, read = [], False, [path], set()
+    while pending:
+        name = pending.pop()
+        if name in read:
+            continue
+        read.add(name)
+        if not os.path.isfile(name):
+            raise InputError(f"{name} is missing")
+        try:
+            with open(name, "rb") as file:
+                config = tomllib.load(file)
+        except tomllib.TOMLDecodeError as error:
+            raise InputError(f"{name}: {error}")
+        includes = config.get("include", [])
+        pending += [os.path.expandvars(include) for include in ([includes] if isinstance(includes, str) else includes)]
+        if "frozen" in config:
+            found = True
+            excepted = config["frozen"].get("except", [])
+            if not isinstance(excepted, list) or not all(isinstance(item, str) for item in excepted):
+                raise InputError(f"{name}: [frozen] except is not a list of names")
+            names += excepted
+    if not found:
+        raise InputError(f"{path} and its includes have no [frozen] table")
+    return names
+
+
 # SUPPLY STRAPS
 
 def strap_shapes(report, design, via_layers, path):
@@ -161,7 +193,7 @@ def free_sinks(leaves, limit):
     return free
 
 
-def check_leaves(report, start_netlist, final_netlist, limit):
+def check_leaves(report, start_netlist, final_netlist, limit, joined):
     start_cells, start_leaves = clock_tree(start_netlist)
     final_cells, final_leaves = clock_tree(final_netlist)
     if not start_leaves or not final_leaves:
@@ -173,7 +205,11 @@ def check_leaves(report, start_netlist, final_netlist, limit):
     for inst in sorted(final_cells - start_cells):
         report.fault(f"clock-tree cell {inst} is new")
     for net in sorted(set(final_leaves) - set(start_leaves)):
-        report.fault(f"clock net {net} drives sinks but was no leaf in the start")
+        others = [inst for inst, pin in final_leaves[net] if joined.get(inst) != net]
+        if not RESERVE_LEAF.fullmatch(net):
+            report.fault(f"clock net {net} drives sinks but was no leaf in the start")
+        elif others:
+            report.fault(f"reserve leaf {net} drives {others[0]}, which is no joined spare flop")
     touched = sorted(net for net in set(start_leaves) | set(final_leaves)
                      if set(start_leaves.get(net, [])) != set(final_leaves.get(net, [])))
     report.note(f"Clock leaves: {len(final_leaves)} leaves, at most {max(map(len, final_leaves.values()))} sinks, "
@@ -207,14 +243,19 @@ def trace_chains(netlist, count):
     return chains
 
 
+def is_tied(netlist, net):
+    driver = netlist.drivers.get(net)
+    return net is not None and (re.fullmatch(r"1'b[01]", net) is not None
+                                or (driver is not None and netlist.master(driver[0]) in TIE_CELLS))
+
+
 def loose_pins(netlist, inst):
     loose = []
     for pin in SPARE_TIED_PINS:
         net = netlist.pin_net.get((inst, pin))
-        driver = netlist.drivers.get(net)
         if net is None:
             loose.append((pin, "unconnected"))
-        elif not re.fullmatch(r"1'b[01]", net) and not (driver and netlist.master(driver[0]) in TIE_CELLS):
+        elif not is_tied(netlist, net):
             loose.append((pin, f"on {net}, which no tie cell drives"))
     net = netlist.pin_net.get((inst, "Q"))
     if net is not None and [load for load in netlist.loads.get(net, []) if load[0] != inst]:
@@ -222,14 +263,16 @@ def loose_pins(netlist, inst):
     return loose
 
 
-def check_chains(report, start_netlist, final_netlist, start, settings, spare_prefix):
+def check_chains(report, start_netlist, final_netlist, start, settings, spare_prefix, joined):
     clk_count = int(settings["clk_chains"])
     count = clk_count + int(settings["pclk_chains"])
     before, after = trace_chains(start_netlist, count), trace_chains(final_netlist, count)
     flops = {name for name, (master, place) in final_netlist.design["components"].items()
              if master.startswith("sg13g2_sdfrbpq_")}
     new = {name for name in flops if name not in start["components"]}
+    added_flops = new | set(joined)
     placed = Counter(inst for chain in after.values() for inst in chain)
+    chain_of = {inst: index for index, chain in after.items() for inst in chain}
     for index in range(count):
         if index not in before:
             report.fault(f"chain {index} cannot be traced in the start")
@@ -240,15 +283,32 @@ def check_chains(report, start_netlist, final_netlist, start, settings, spare_pr
         domains = {str(final_netlist.clock_root(inst)) for inst in after[index]}
         if domains != {wanted}:
             report.fault(f"chain {index} holds flops of {', '.join(sorted(domains))}, not only {wanted}")
-        added = len(new & set(after[index]))
+        added = len(added_flops & set(after[index]))
         if index in before and abs(len(after[index]) - len(before[index])) > added:
-            report.fault(f"chain {index} went from {len(before[index])} to {len(after[index])} flops with {added} new")
+            report.fault(f"chain {index} went from {len(before[index])} to {len(after[index])} flops with {added} new "
+                         "or joined")
     unchained = flops - set(placed)
-    spares = sorted(name for name in unchained if name.startswith(spare_prefix))
-    for name in sorted(unchained - set(spares))[:10]:
+    spares = sorted(name for name in unchained if name.startswith(spare_prefix) and name not in joined)
+    for name in sorted(unchained - set(spares) - set(joined))[:10]:
         report.fault(f"scan flop {name} is on no chain{' and is new' if name in new else ''}")
     for name in sorted(name for name, times in placed.items() if times > 1):
         report.fault(f"scan flop {name} is on {placed[name]} chains")
+
+    # A joined spare is a register like any other: on one chain, of its own clock.
+    for name in sorted(set(joined) & unchained):
+        report.fault(f"joined spare flop {name} on clock leaf {joined[name]} is on no chain")
+    for name in sorted(set(joined) & set(chain_of)):
+        wanted, root = "clk" if chain_of[name] < clk_count else "pclk", final_netlist.clock_root(name)
+        if str(root) != wanted:
+            report.fault(f"joined spare flop {name} is clocked from {root} but stitched into chain {chain_of[name]} "
+                         f"of {wanted}")
+    for name in sorted(name for name in chain_of if name.startswith(spare_prefix) and name not in joined):
+        clock = final_netlist.pin_net.get((name, "CLK"))
+        if is_tied(final_netlist, clock):
+            report.fault(f"spare flop {name} is clocked by its tie but stitched into chain {chain_of[name]}")
+        elif name in start["components"] and is_tied(start_netlist, start_netlist.pin_net.get((name, "CLK"))):
+            report.fault(f"spare flop {name} is stitched into chain {chain_of[name]}, but the final layout clocks it "
+                         f"from no clock leaf")
 
     # Spare flops may stay off the chains only while their clock and scan pins are tied.
     loose = [(name, pin, state) for name in spares for pin, state in loose_pins(final_netlist, name)]
@@ -256,7 +316,7 @@ def check_chains(report, start_netlist, final_netlist, start, settings, spare_pr
         report.fault(f"spare flop {name} is on no chain and its {pin} is {state}")
     passed = len(spares) - len({name for name, pin, state in loose})
 
-    clk_new = len(new & {inst for index in range(clk_count) for inst in after.get(index, [])})
+    clk_new = len(added_flops & {inst for index in range(clk_count) for inst in after.get(index, [])})
     spreads = []
     for chains in (before, after):
         lengths = [len(chains[index]) for index in range(clk_count) if index in chains]
@@ -265,9 +325,45 @@ def check_chains(report, start_netlist, final_netlist, start, settings, spare_pr
         report.fault(f"clk chain spread grew from {spreads[0]} to {spreads[1]} with {clk_new} new flops")
     report.note(f"Scan chains: lengths {[len(before[i]) if i in before else None for i in range(count)]} before, "
                 f"{[len(after[i]) if i in after else None for i in range(count)]} after, {len(new)} new flops, "
-                f"{sum(placed.values())} of {len(flops)} scan flops on chains")
+                f"{len(joined)} joined spare flops, {sum(placed.values())} of {len(flops)} scan flops on chains")
     report.note(f"Spare flops: {len(spares)} named {spare_prefix}* on no chain, {passed} passed with "
                 f"{', '.join(SPARE_TIED_PINS[:-1])} and {SPARE_TIED_PINS[-1]} tied")
+
+
+# JOINED SPARES
+
+def joined_spares(start_netlist, final_layout, prefix):
+    """Spare flops that a tie clocked in the start and a clock leaf clocks in the final layout, with their leaves."""
+    joined = {}
+    for net, loads in clock_tree(final_layout)[1].items():
+        for inst, pin in loads:
+            if pin == "CLK" and inst.startswith(prefix) and final_layout.master(inst).startswith("sg13g2_sdfrbpq_") \
+                    and inst in start_netlist.design["components"] \
+                    and is_tied(start_netlist, start_netlist.pin_net.get((inst, "CLK"))):
+                joined[inst] = net
+    return joined
+
+
+def check_joined(report, joined, layout, netlist, exceptions, config):
+    for name, leaf in sorted(joined.items()):
+        for pin in JOINED_PINS:
+            if layout.pin_net.get((name, pin)) != netlist.pin_net.get((name, pin)):
+                report.fault(f"joined spare flop {name}: {pin} is on {layout.pin_net.get((name, pin))} in the layout "
+                             f"and on {netlist.pin_net.get((name, pin))} in the netlist")
+        enable = netlist.pin_net.get((name, "SCE"))
+        if enable is None or is_tied(netlist, enable):
+            report.fault(f"joined spare flop {name} cannot shift: its SCE is {enable or 'unconnected'}")
+        reset = netlist.pin_net.get((name, "RESET_B"))
+        driver = netlist.drivers.get(reset)
+        if reset is None or reset == "1'b0" or (driver and netlist.master(driver[0]) == "sg13g2_tielo"):
+            report.fault(f"joined spare flop {name} is held in reset: its RESET_B is {reset or 'unconnected'}")
+        if config is None:
+            report.fault(f"joined spare flop {name} on {leaf} needs the sign-off configuration (--config) whose "
+                         "[frozen] except list names it")
+        elif not any(fnmatch.fnmatchcase(name, pattern) for pattern in exceptions):
+            report.fault(f"joined spare flop {name} is not in the [frozen] except list of {config}")
+    listed = "".join(f", {name} on {leaf}" for name, leaf in sorted(joined.items()))
+    report.note(f"Joined spare flops: {len(joined)}{listed}" + (f", exceptions read from {config}" if config else ""))
 
 
 # PLACEMENT
@@ -286,15 +382,16 @@ def check_moved(report, start, final, limit):
     return sorted(removed + moved)
 
 
-# The names that the sign-off run's frozen table must let pass: start cells removed or moved, and new flops.
-def write_exceptions(path, changed, start, final):
+# The names that the sign-off run's frozen table must let pass: start cells removed or moved, new flops and joined
+# spare flops.
+def write_exceptions(path, changed, start, final, joined):
     flops = sorted(name for name, (master, place) in final["components"].items()
                    if name not in start["components"] and master.startswith("sg13g2_sdf"))
     with open(path, "w") as file:
-        file.write(f"# {len(changed)} start cells removed or moved and {len(flops)} new flops, written by "
-                   "scripts/check_eco.py --exceptions\n")
+        file.write(f"# {len(changed)} start cells removed or moved, {len(flops)} new flops and {len(joined)} joined "
+                   "spare flops, written by scripts/check_eco.py --exceptions\n")
         file.write("except = [\n")
-        for name in changed + flops:
+        for name in changed + flops + sorted(joined):
             file.write(f'    "{name}",\n')
         file.write("]\n")
 
@@ -318,6 +415,7 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--exceptions", help="write the names for the frozen table's except list to this file")
+    parser.add_argument("--config", help="sign-off configuration whose [frozen] except list names joined spare flops")
     args = parser.parse_args()
     if not args.spare_prefix:
         parser.error("--spare-prefix must not be empty, or every flop off the chains could pass as a spare")
@@ -327,6 +425,7 @@ def main():
         for path in [args.start, args.final, args.netlist, args.settings] + LEF_FILES:
             if not os.path.isfile(path):
                 raise InputError(f"{path} is missing")
+        exceptions = frozen_exceptions(args.config) if args.config else []
         settings = read_settings(args.settings)
         masters, via_layers = read_lefs(LEF_FILES)
         start, final = read_layout(args.start), read_layout(args.final)
@@ -334,12 +433,15 @@ def main():
 
         check_netlist(report, final, netlist)
         check_straps(report, start, final, via_layers, (args.start, args.final))
-        start_netlist = Connections(start, masters)
-        check_leaves(report, start_netlist, Connections(final, masters), args.max_fanout)
-        check_chains(report, start_netlist, Connections(netlist, masters), start, settings, args.spare_prefix)
+        start_netlist, final_layout = Connections(start, masters), Connections(final, masters)
+        final_netlist = Connections(netlist, masters)
+        joined = joined_spares(start_netlist, final_layout, args.spare_prefix)
+        check_leaves(report, start_netlist, final_layout, args.max_fanout, joined)
+        check_chains(report, start_netlist, final_netlist, start, settings, args.spare_prefix, joined)
+        check_joined(report, joined, final_layout, final_netlist, exceptions, args.config)
         changed = check_moved(report, start, final, args.max_moved)
         if args.exceptions:
-            write_exceptions(args.exceptions, changed, start, final)
+            write_exceptions(args.exceptions, changed, start, final, joined)
     except (InputError, OSError) as error:
         report.fault(f"cannot check: {error.__class__.__name__} {error}")
 

@@ -28,17 +28,54 @@ verilator --binary --timing -j 4 -O1 --x-assign unique --x-initial unique \
 "$work/obj/scan_shift" +verilator+rand+reset+2 | tee "$work/shift.log"
 grep -q "^BENCH PASS" "$work/shift.log"
 
-# Every scan register of the netlist must lie on a chain. Spare flops stay off the chains, and the ECO check holds
-# their pins tied.
-registers=$(grep -c "^ *sg13g2_sdfrbpq_[0-9]" "$netlist")
-spares=0
-if [ -n "$spare_prefix" ]; then
-    spares=$(grep -c "^ *sg13g2_sdfrbpq_[0-9]* $spare_prefix" "$netlist" || true)
-fi
-registers=$((registers - spares))
-chained=$(awk '/returns its pattern after/ { sum += $(NF - 1) } END { print sum + 0 }' "$work/shift.log")
-if [ "$chained" -ne "$registers" ]; then
-    echo "scan shift: $chained registers on the chains, $registers in the netlist besides $spares spare flops"
+# Every scan register of the netlist must lie on a chain. Spare flops with their clock on a tie net stay off the
+# chains, and the ECO check holds their pins tied; a joined spare, clocked from a leaf, counts as a register.
+counts=$(awk -v prefix="$spare_prefix" '
+    BEGIN { RS = ";" }
+    {
+        statement = $0
+        gsub(/[ \t\r\n]+/, " ", statement)
+        sub(/^ /, "", statement)
+        split(statement, word, " ")
+    }
+    word[1] ~ /^sg13g2_tie(lo|hi)$/ && match(statement, /[.]L_(LO|HI) ?[(][^)]*[)]/) {
+        net = substr(statement, RSTART, RLENGTH)
+        sub(/^[^(]*[(] */, "", net)
+        sub(/ *[)]$/, "", net)
+        tied[net] = 1
+    }
+    word[1] ~ /^sg13g2_sdfrbpq_[0-9]+$/ {
+        registers++
+        if (prefix != "" && index(word[2], prefix) == 1) {
+            clock = ""
+            if (match(statement, /[.]CLK ?[(][^)]*[)]/)) {
+                clock = substr(statement, RSTART, RLENGTH)
+                sub(/^[^(]*[(] */, "", clock)
+                sub(/ *[)]$/, "", clock)
+            }
+            spare_clock[word[2]] = clock
+        }
+    }
+    END {
+        for (name in spare_clock) {
+            spares++
+            if (spare_clock[name] == "" || !((spare_clock[name] in tied) || spare_clock[name] ~ /^1\047b[01]$/))
+                joined++
+        }
+        print registers + 0, spares + 0, joined + 0
+    }' "$netlist")
+read -r registers spares joined <<< "$counts"
+if ! [[ "$registers $spares $joined" =~ ^[0-9]+\ [0-9]+\ [0-9]+$ ]]; then
+    echo "scan shift: cannot count the flops of $netlist"
     exit 1
 fi
-echo "scan shift: all $registers scan registers on 9 chains, $spares spare flops off them"
+tied=$((spares - joined))
+registers=$((registers - tied))
+chained=$(awk '/returns its pattern after/ { sum += $(NF - 1) } END { print sum + 0 }' "$work/shift.log")
+if [ "$chained" -ne "$registers" ]; then
+    echo "scan shift: $chained registers on the chains, $registers in the netlist ($joined of them joined spare" \
+        "flops) besides $tied tied spare flops"
+    exit 1
+fi
+echo "scan shift: all $registers scan registers on 9 chains ($joined of them joined spare flops), $tied tied spare" \
+    "flops off them"
