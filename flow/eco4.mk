@@ -1,4 +1,4 @@
-.PHONY: eco4 equiv-eco4 eco4-clock eco4-scan eco4-check eco4-layers eco4-xcheck eco4-image eco4-own
+.PHONY: eco4 equiv-eco4 eco4-clock eco4-scan eco4-check eco4-layers eco4-xcheck eco4-image eco4-own eco4-paths
 
 # CHANGE 4 ON THE FIFTH STEPPING
 # Frame-only prediction rewires spare cells of the fifth stepping's final database, fill included, and only the
@@ -81,15 +81,14 @@ eco4-layers: $(ECO4_FLOW)/final/mdu.gds $(STEP5_FLOW)/final/mdu.gds
 eco4-xcheck: eco4-src
 	scripts/xcheck.sh $(ECO4)/src/rtl $(ECO4)/xcheck
 
-# The layout with the fix's cells and wires drawn over it, for the run record.
+# The fix's cells and wires over the die and the macros, for the run record.
 eco4-image: $(ECO4_FLOW)/9_final.odb
 	mkdir -p $(ECO4_FLOW)/images
 	python3 scripts/eco_cells_def.py --start $(STEP5_FLOW)/9_final.def --final $(ECO4_FLOW)/9_final.def \
 		--nets $(ECO4_FLOW)/touched_nets.txt --out $(ECO4_FLOW)/images/change4.def
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO4_FLOW)/images/change4.def IMAGE_DIR=$(ECO4_FLOW)/images \
-		openroad -no_init -exit scripts/layout_image.tcl > $(ECO4_FLOW)/logs/image.log 2>&1 \
-		|| { tail -5 $(ECO4_FLOW)/logs/image.log; exit 1; }
-	ls $(ECO4_FLOW)/images
+	$(PYTHON_EXE) scripts/fix_image.py --def $(ECO4_FLOW)/images/change4.def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		--out $(ECO4_FLOW)/images/change4.png
 
 eco4-own: $(ECO4_FLOW)/9_final.odb eco4-src
 	status=0; \
@@ -101,3 +100,11 @@ eco4-own: $(ECO4_FLOW)/9_final.odb eco4-src
 	$(MAKE) --no-print-directory eco4-xcheck || status=1; \
 	$(MAKE) --no-print-directory joined-spare-bad JOINED_SPARE_DIR=$(ECO4)/joined_spare || status=1; \
 	exit $$status
+
+# The paths through the fix's cells, setup at slow and hold at fast in each mode, on the sign-off run's wires.
+eco4-paths:
+	mkdir -p $(ECO4)/paths
+	for mode in $(MODES); do \
+		scripts/fix_paths.sh build/signoff/mdu_eco4 slow $$mode $(ECO4)/paths/slow_$$mode.rpt || exit 1; \
+		scripts/fix_paths.sh build/signoff/mdu_eco4 fast $$mode $(ECO4)/paths/fast_$$mode.rpt || exit 1; \
+	done
