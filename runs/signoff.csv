@@ -57,6 +57,21 @@ mdu_eco3,setup_slack_ns,0.267216
 mdu_eco3,synth_cells,44930
 mdu_eco3,timed_endpoints,51965
 mdu_eco3,wire_length_um,4.20361e+06
+mdu_eco4,bench_mb_cycles,2728
+mdu_eco4,cell_area_um2,928695
+mdu_eco4,core_area_um2,2.63741e+06
+mdu_eco4,die_area_um2,2.73841e+06
+mdu_eco4,excepted_endpoints,336
+mdu_eco4,exceptions,16
+mdu_eco4,hold_slack_ns,0.070567
+mdu_eco4,max_delays_ns,7.1428
+mdu_eco4,mb_energy_nj,671.59
+mdu_eco4,period_ns,7.1428
+mdu_eco4,power_mw,34.4661
+mdu_eco4,setup_slack_ns,0.127099
+mdu_eco4,synth_cells,43749
+mdu_eco4,timed_endpoints,52256
+mdu_eco4,wire_length_um,4.14982e+06
 mdu_spare,bench_mb_cycles,2728
 mdu_spare,cell_area_um2,946035
 mdu_spare,core_area_um2,2.93597e+06
