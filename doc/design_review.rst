@@ -533,3 +533,88 @@ congestion maps were not part of it.
      - the stepping's floorplan check, seen to fail on the final layout
        with its rows stretched to a keep-out from shares (``make
        step5-check-bad``, 145 rows in the keep-out, run r22)
+
+Review of change 4 (frame-only prediction on the fifth stepping)
+----------------------------------------------------------------
+
+The plan's section on change 4 was reviewed against the requirements, the
+whole plan, the hint skid, loader, sequencer, decision, tracker and top RTL,
+the fifth stepping's patches, the testbench's hint source and its cases, the
+spare-cell and reserve-leaf scripts, the scan shift script, the ECO check,
+the pin order, the earlier metal-only fix's configuration and the fifth
+stepping's layout record, before the change's netlist was written. The
+model, the clock-tree and routing scripts, the final database's nets, the
+fifth stepping's sign-off timing reports and the APB read path of change 3's
+fix were not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - FO1
+     - The locked bench puts noise on hint bits 31 to 22 in the
+       backpressure and ties runs, so bit 22 is random on about half their
+       hints. A correct netlist then takes frame or none where the expected
+       records, 46 of them field or dual-prime, say otherwise.
+     - high
+     - The change's bench patch keeps the noise on bits 31 to 23 and takes
+       bit 22 from the case.
+     - the backpressure and ties runs on the change's RTL and final netlist
+       (run r25); the unpatched noise failed once on the change's RTL,
+       backpressure on records 1, 2, 4 and 5 and ties on four records
+   * - FO2
+     - The own scripts reject a correctly joined spare flop: the scan shift
+       subtracts every spare-named flop from the register count, and the ECO
+       check counts only absent flops as new and faults a reserve leaf that
+       gains a sink.
+     - high
+     - Both count a spare flop whose clock moved from its tie to a leaf as
+       joined. It must be on one chain of its clock and is counted as added
+       there, and the ECO check also wants it in the level's frozen
+       exceptions. Reserve leaves may gain such sinks.
+     - ``make eco4-scan`` and ``make eco4-check`` on the change (3 joined
+       flops); ``make joined-spare-bad``, whose copies off the chain, clocked
+       by the tie but stitched, with a tied scan enable, on the other
+       clock's chain or not excepted each fail (11 of 11 runs as expected)
+   * - FO3
+     - Spare flops have RESET_B tied low, so a flop joined with clock and
+       data alone stays at 0. The skid entries have no reset, mb_hint's
+       would join the core reset tree on the worst setup path, and the ID
+       needs three more spares.
+     - medium
+     - Each joined flop's reset pin is driven high by its group's inverter,
+       whose input is tied low. The RTL patch states that the skid's and the
+       macroblock's bit 22 have no reset, since each is loaded before it is
+       read. The ID uses g20's mux, NOR2 and inverter, as change 3 did.
+     - equivalence of the final netlist with the change's RTL; the
+       four-state check; every bench run on the final netlist (run r25)
+   * - FO4
+     - No existing net says that frame is valid, and a full all-ones test of
+       the frame cost would take about 16 cells and 17 loads.
+     - medium
+     - Not frame wins and not none found are single nets (``_01371_``,
+       ``_01269_``), and every select of the record derives from them. The
+       RTL tests bits 16 and 15 of the frame cost, one NAND2, and the bench
+       asserts on every record that the frame cost is all ones or at most
+       74,460.
+     - the frame_only case's mode-3 records (vertical f_code 1 with hy of 8)
+       and its valid costs of 51,600 and 65,680; the bound assertion, seen
+       to fail with its limit at 1,000 and with a forced cost of 74,461;
+       mutants of the change (run r25)
+   * - FO5
+     - The hint_data[22] pin is 1.4 mm from the hint skid, at the north
+       edge's west end above the macro column, and the nearest spare group
+       is 1.1 mm away.
+     - low
+     - The measure-first table estimates the net at 1.79 ns to the entry
+       flops driven straight and 2.05 ns through g08's buffer, which sign-off
+       needs after an input pin, and finds 40% to 77% of the tracks above
+       the column free. The route runs there on Metal1 to Metal3. A later
+       full-layer stepping places reserved bits with their interface.
+     - the change's sign-off slack on the path from hint_data[22]; the
+       route's report (run r25)

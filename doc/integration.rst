@@ -32,6 +32,25 @@ after a core reset (still within four cycles of the release), and the record
 counts and the boundary bit in STATUS follow a taken record one cycle later.
 A macroblock takes 2,733 cycles on the bench's workload against 2,728.
 
+The fifth stepping (release 1.4) is the third stepping laid out again from
+RTL on a die 10% smaller, 1,926.72 x 1,421.28 um against 2,064.00 x
+1,474.20 um. Its function, clocks and budgets are the third stepping's, but
+its outline, pin positions, power grid, feed points, macro column and clock
+tree are its own, so the chip-level connections of the earlier steppings do
+not serve it (see Physical). Change 4 (release 1.5) is the fifth stepping
+with frame-only prediction, made on its metal layers alone by rewiring
+spare cells: it has the fifth stepping's outline, pins, power grid and cells
+in the same places.
+
+Hint bit 22, ``frame_only``, is read by change 4 alone. The hint source sets
+it on every hint of a picture coded with ``frame_pred_frame_dct`` set, and
+clears ``dual_prime`` there. The decision then takes frame whenever the
+frame tracker holds a valid candidate and none (mode 3) otherwise, while the
+record still reports the field and dual-prime costs that were found. The
+earlier revisions ignore the bit, so software reads the ID register before
+it lets the source set the bit: only 0x4D445506 takes it. Nothing in the
+register map changes.
+
 .. list-table::
    :header-rows: 1
 
@@ -41,15 +60,21 @@ A macroblock takes 2,733 cycles on the bench's workload against 2,728.
      - second stepping (release 1.1)
      - third stepping (release 1.2)
      - fourth stepping (release 1.3)
+     - fifth stepping (release 1.4)
+     - change 4 (release 1.5)
    * - ``clk``
      - 140 MHz
      - 140 MHz
      - 140 MHz
      - 140 MHz
      - 160 MHz
+     - 140 MHz
+     - 140 MHz
    * - tie rule of the trackers
      - on equal cost the earlier candidate
      - on equal cost the candidate with fewer vector bits, then the earlier
+     - as the ECO revision
+     - as the ECO revision
      - as the ECO revision
      - as the ECO revision
      - as the ECO revision
@@ -60,12 +85,32 @@ A macroblock takes 2,733 cycles on the bench's workload against 2,728.
      - as the ECO revision
      - as the ECO revision
      - as the ECO revision, one cycle after the record is taken
+     - as the ECO revision
+     - as the ECO revision
+   * - hint bit 22
+     - reserved, ignored
+     - reserved, ignored
+     - reserved, ignored
+     - reserved, ignored
+     - reserved, ignored
+     - reserved, ignored
+     - ``frame_only``
    * - ID register
      - 0x4D445501
      - 0x4D445501
      - 0x4D445502, so that software can tell it from the first stepping
      - 0x4D445503
      - 0x4D445504 (revision field in bits 2:0)
+     - 0x4D445505
+     - 0x4D445506
+   * - outline
+     - 2,064.00 x 1,474.20 um
+     - as the base
+     - as the base
+     - as the base
+     - as the base
+     - 1,926.72 x 1,421.28 um
+     - as the fifth stepping
    * - spare cells
      - none
      - none
@@ -74,25 +119,30 @@ A macroblock takes 2,733 cycles on the bench's workload against 2,728.
      - groups of 14 cells named ``spare_g*`` by the same rule, placed
        before the clock tree
      - as the third stepping
+     - 44 groups by the same rule
+     - the fifth stepping's, 17 cells of 9 groups in use
    * - views
      - ``build/flow/views``
      - ``build/eco2/flow/views``
      - ``build/eco3/flow/views``
      - ``build/step3/flow/views``
      - ``build/step4/flow/views``
+     - ``build/step5/flow/views``
+     - ``build/eco4/flow/views``
 
 Records, ports, timing budgets and every other register are the same. A
-program whose trackers never see equal costs gets the same records from all
-five.
+program whose trackers never see equal costs, and whose hints keep bit 22
+clear, gets the same records from all seven.
 
-Later metal-only fixes of the second stepping rewire spare cells and leave
-every other wire in place. A fix that joins a spare flop to a clock leaf and
+Later metal-only fixes of the second and fifth steppings rewire spare cells
+and leave every other wire in place. A fix that joins a spare flop to a clock leaf and
 a scan chain excepts exactly those flops in its frozen table (under
 ``except``, with the reason), because the frozen clock tree records each
 clocked instance with its clock driver, and joining the flop changes that
-driver from its tie cell to the leaf buffer. No other name is excepted.
+driver from its tie cell to the leaf buffer. No other name is excepted. Change 4 joins three spare flops this way
+(``spare_g26_flop``, ``spare_g19_flop`` and ``spare_g25_flop``).
 
-In the third and fourth steppings most free sinks in the cost, tracker, decision and APB
+In the third, fourth and fifth steppings most free sinks in the cost, tracker, decision and APB
 regions lie under clock gates, and a flop on a gated leaf is clocked only
 while that gate is open. A later fix therefore joins a spare flop only to a
 free sink on an ungated leaf, or to one under a gate whose enable covers
@@ -147,7 +197,61 @@ Physical
 --------
 
 * Pins: window fill and current macroblocks west, hints north, decision
-  records east, APB, scan, clocks and resets south.
+  records east, APB, scan, clocks and resets south. Each interface keeps its
+  edge and order in every revision, but the fifth stepping and change 4 place
+  them on their own die, as the table below gives.
+* The fifth stepping and change 4 have a die of 1,926.72 x 1,421.28 um, so
+  the west and east edges are the shorter ones. The monitor's keep-out is
+  one box of 412.80 x 370.44 um of die at the north-east corner (x from
+  1,513.92 um, y from 1,050.84 um), its released size. Their TopMetal1
+  straps end at y = 16.90 um and 1,404.38 um, and the supply is fed at both
+  ends of each of the 20 straps, 40 points as signoff/mdu_step5_power.toml
+  lists them.
+
+.. list-table:: Pin positions of the fifth stepping and change 4 (um, along the edge)
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - from
+     - to
+   * - ``cur_data``, ``cur_valid``, ``cur_ready``
+     - west
+     - 516.18
+     - 715.68
+   * - ``win_data``, ``win_ready``, ``win_valid``
+     - west
+     - 791.70
+     - 886.62
+   * - ``dec_data``, ``dec_ready``, ``dec_valid``
+     - east
+     - 783.72
+     - 1,021.02
+   * - ``hint_data[21:0]``, ``hint_valid``, ``hint_ready``
+     - north
+     - 1,452.96
+     - 1,494.72
+   * - ``hint_data[31:22]``
+     - north
+     - 20.64
+     - 29.28
+   * - APB bits in use, ``pclk``, ``presetn``, ``rst_n``, ``test_mode``
+     - south
+     - 1,388.64
+     - 1,497.12
+   * - ``clk``, ``scan_en``
+     - south
+     - 907.20
+     - 978.24
+   * - ``scan_out``, ``scan_in``
+     - south
+     - 752.16 and 1,900.32
+     - 764.64 and 1,908.00
+
+  The ``apb_paddr`` and ``apb_pwdata`` bits that the register map ignores
+  sit at the south edge's ends (x 19.20 to 22.08 um and 1,886.88 to
+  1,899.36 um), and ``hint_data[22]``, which change 4 reads, stays at the
+  north edge's west end (x 29.28 um) with the reserved bits.
 * Signal routing stays on Metal1 to Metal5. The block's supply pins are its
   TopMetal1 straps (VDD and VSS alternating, 4 um wide, a pair every
   100.8 um), and TopMetal2 is left to the chip.

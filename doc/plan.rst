@@ -1405,3 +1405,205 @@ Levers and expected gains
    * - zones hung on the register tree
      - shorter insertion
      - tried, no gain (see Clock tree)
+
+Setup margin of the fifth stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth stepping's worst setup slack is +0.127 ns against the third
+stepping's +0.350 ns (sign-off runs r22 and r14, func mode, slow corner).
+Both worst paths start at the core reset's release, ``u_core_reset.stage2``,
+and run through the buffered reset tree, but they end at different clock
+gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - third stepping
+     - fifth stepping
+   * - end point
+     - GATE of ``u_search.u_combine.u_index_gate``
+     - GATE of ``u_decide.u_count_gate``
+   * - reset tree, stage2 Q to the last buffer
+     - 2.41 to 5.92 ns, 15 buffers
+     - 2.33 to 6.75 ns, 15 buffers
+   * - last stage
+     - nand2_2, inv_1 and nand2_1, 1.91 ns
+     - one nand2_1 driving 110 fF, 0.93 ns at a slew of 1.02 ns
+   * - setup time of the gate
+     - 0.239 ns
+     - 0.477 ns
+   * - slack
+     - +0.350 ns
+     - +0.127 ns
+
+The count gate clocks the decision unit's record counters, which sit beside
+the APB block at the south edge, and the placer put the gate with them
+(1,564 / 64 um). Its enable is a NAND of the decision unit (``_37124_``,
+1,830 / 737 um), 940 um away on a net that repair left with a nand2_1
+driver, because the path met timing. The long wire costs about 0.6 ns over
+a local net, and its slew doubles the gate's setup time. On the third
+stepping the count gate's path is not among the worst, and the reset tree's
+last buffer on the worst path is reached at 5.92 ns against 6.75 ns. We did
+not trace why the tree is longer on the smaller die. The base layers are
+frozen, so
+change 4 leaves the path as it is. A later full-layer stepping should
+place the count gate's enable logic beside the gate, or size its driver.
+
+Reserved pins
+~~~~~~~~~~~~~
+
+The pin order puts the reserved hint bits 31 to 22 at the north edge's west
+end, 1.4 mm from the live hint pins, and the reserved APB bits at the south
+edge's ends. Change 4 made one of them live, and its net now crosses the
+room above the macro column through a spare buffer 1.1 mm from the pin. A
+later full-layer stepping places reserved bits with their interface, beside
+the live bits of the same bus, so that a metal-only fix that uses them stays
+short.
+
+Change 4: frame-only prediction (release 1.5)
+---------------------------------------------
+
+The next chip's encoder core codes progressive frames with
+``frame_pred_frame_dct`` set and then uses frame prediction only. The
+coarse-search neighbor marks every hint of such a picture with hint bit 22,
+``frame_only``. With the bit set the decision takes frame whenever the frame
+tracker holds a valid candidate and none (mode 3) otherwise, whatever the
+field and dual-prime costs. The search, the trackers and the cost fields
+stay as without the bit, and the predictors follow the chosen mode. The
+fifth stepping's base layers are made, so change 4 goes onto its routed
+database as a metal-only fix (level ``mdu_eco4``, ID 0x4D445506), as change 3
+went onto the second stepping. Every limit of the fifth stepping holds.
+
+RTL
+~~~
+
+The change's RTL is the fifth stepping's with ``eco/7_frame_only/rtl.patch``,
+written to mirror the netlist that the spares can build:
+
+* the hint skid keeps bit 22 in two registers of the free-running clock,
+  each loaded on its entry's load enable (the enable of that entry's clock
+  gate) and read through the skid's read pointer. Like the entries, they
+  have no reset.
+* the sequencer keeps the macroblock's bit 22 in a register of the
+  free-running clock loaded on ``hint_take``. It has no reset: the decision
+  reads it only for a macroblock whose hint was taken, so it is loaded
+  before it is read, and the four-state check shows no unknown control
+  output after reset.
+* the decision forces frame to win under ``frame_only`` and forces none
+  where the frame cost is not valid. A valid frame cost is at most
+  256 x 255 + 255 x 36 = 74,460, below 98,304, so validity is tested on
+  bits 16 and 15 alone. The bench asserts that bound on the frame cost of
+  every record.
+* the ID register reads 0x4D445506, revision field 6 in bits 2:0.
+
+Measurements
+~~~~~~~~~~~~
+
+``make eco4-measure`` (``scripts/measure_change4.py``) measured the fifth
+stepping's final layout before any routing: the load points, the four
+nearest spare groups of each with their free cells and reserve leaves, the
+free sinks on ungated leaves, every new net with its length and an estimate
+of its delay at slow (the driver's table delay at the net's load plus the
+Elmore delay of the wire), the fanout of every net that gains a load, and
+the route stage's demand above the macro column from the trial route of
+``make step5-trial SEED=1``. The table is run r25's first part. The main
+results:
+
+* The hint pin is at (29.3, 1,420.9) um and the skid at (1,424, 1,385) um.
+  The nearest group to the pin, g08, is 1,097 um away. Driven straight from
+  the pin to the two entry muxes, the net is 1,528 um and 0.30 pF, 1.79 ns
+  to the entry flop's D, against about 3.1 ns left inside the block after
+  the 3.2 ns outside, the uncertainty and the setup time.
+  Through g08's buffer it is 2.05 ns, and sign-off wants a buffer between
+  an input pin and logic, so the buffer is used.
+* Above the column the router's guides use 23% of the Metal3 and Metal5
+  tracks at the west edge, 57% in the middle and 56% to 60% at the east
+  edge, so the 1.1 mm wire has room.
+* No existing net names frame as valid. ``frame_wins`` and ``none_found``
+  are single nets in the netlist (``_01371_``, not frame wins, from an
+  a21o_2, and ``_01269_``, not none found, from a nand2), and every mode,
+  vector and predictor select of the record derives from them. A test of
+  bits 16 and 15 costs one NAND2 and one load on each bit.
+* The ordinary ungated leaves near the skid and the sequencer are full
+  (``clknet_leaf_93_clk`` has no free sink at 63 um), so the three flops
+  take the reserve leaves of their groups, 6 to 8 um away with 6 free sinks
+  each.
+* Every net that gains a load stays within the fanout limit of 8. D30 of
+  ``apb_prdata`` goes from 6 to 8, the limit.
+* The mux on not frame wins adds an estimated 0.29 ns to each path through
+  it, and the mux on not none found 0.36 ns; those paths had 0.81 and
+  1.00 ns of slack at slow in the fifth stepping's sign-off run.
+
+Netlist
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+     - connections
+   * - pin buffer
+     - g08 buf
+     - ``hint_data[22]`` to A
+   * - entry 0 bit 22
+     - g26 flop, mux, inv_0
+     - clock from ``clk_reserve_g26_net``, D from the mux (S the entry 0
+       gate's enable, A0 its own Q, A1 the pin buffer), reset pin from the
+       inverter
+   * - entry 1 bit 22
+     - g19 flop, mux, inv_0
+     - as entry 0, with the entry 1 gate's enable
+   * - skid read
+     - g18 mux
+     - S the read pointer, A0 and A1 the two entries
+   * - macroblock bit 22 (``frame_only``)
+     - g25 flop, mux, inv_0
+     - D from the mux (S ``hint_take``, A0 its own Q, A1 the skid read)
+   * - frame valid
+     - g32 nand2_0
+     - ``frame_cost_1`` bits 16 and 15
+   * - frame wins
+     - g37 mux
+     - A0 not frame wins, A1 tied low, S ``frame_only``, output to its two
+       loads
+   * - none found
+     - g36 mux
+     - A0 not none found, A1 frame valid, S ``frame_only``, output to its
+       five loads
+   * - ID bits 0 and 1
+     - g20 mux, nor2_0, inv_0
+     - as change 3: bit 0 is D0 and not D30, bit 1 is D1 or D30
+
+Each joined flop's scan data and scan enable take those of the nearest clk
+flop, which then takes the spare's Q, so the spare stands in that flop's
+chain just ahead of it. The 17 cells come from 9 groups. The frozen table
+excepts the three joined flops and their three reserve buffers: a reserve
+buffer drove no sink in the start, so the frozen clock tree did not count
+it, and with its first sink the check reads it as added.
+
+Routes
+~~~~~~
+
+The fix came to its netlist in three routes (run r25):
+
+* The first kept the wires of every net that only gained pins and spliced
+  the new branches onto them. It left three real markers: shorts of two
+  branches with held wires beside g43's mux and D30's flop, and a spacing
+  fault in g24, whose mux abuts its reserve leaf's buffer.
+* The second routed every touched net whole, with the none-found mux moved
+  from g43 to g36. One marker stayed in g24.
+* The third put the macroblock's flop in g25 and the skid read mux in g18,
+  which leaves g24's reserve buffer without a sink. All 49 nets routed on
+  Metal1 to Metal3 with no marker and no antenna fault. Sign-off then
+  wanted a buffer between the hint pin and logic, which g08 gave (the
+  table's other choice), and the final route of 51 nets was again clean on
+  Metal1 to Metal3.
+
+The router took the hint pin's net along the die's north edge, in the 15 um
+between the core and the die edge, on Metal2 for 797 um against that
+layer's preferred direction, then on Metal3 to g08. It is clean in the
+sign-off run's DRC and routing checks, and its delay is inside the budget
+(+1.72 ns of setup slack at slow), but a chip that routes close to the
+block's north edge sees it in the block's abstract.
