@@ -344,6 +344,27 @@ are ideal.
      - 0
      - 0
      - 928,695
+   * - r25 change 4
+     - a7fd04f
+     - metal-only fix on the fifth stepping (17 spares, 51 nets routed again); whole sign-off with --record
+       (SIGNOFF PASS); own scripts pass
+     - 0.127
+     - 0
+     - 0.074
+     - 0.071
+     - 0
+     - 0
+     - 928,695
+   * - r26 change 4, release bars
+     - a7fd04f layout of r25
+     - whole sign-off with --release (SIGNOFF PASS)
+     - 0.127
+     - 0
+     - 0.074
+     - 0.071
+     - 0
+     - 0
+     - 928,695
 
 Records
 -------
@@ -405,6 +426,10 @@ Records
   layouts side by side, and r24 the fifth stepping with the release bars:
   release 1.4 (r23_release_1_4.rst, excerpts r23a_signoff.txt to
   r23h_signoff.txt and r24_release_step5.txt)
+* r25 change 4, frame-only prediction, made on the fifth stepping's metal
+  layers, and r26 the same with the release bars (r25_change4.rst, excerpts
+  r25_signoff.txt and r26_release_eco4.txt, generated table
+  r25_change4_measure.rst, picture images/r25_change4_fix.png)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,
