@@ -1129,6 +1129,15 @@ bit 22 read through the wrong skid pointer, the macroblock's bit loaded on
 every cycle instead of on ``hint_take``, ``||`` made ``^`` in the
 frame-wins term, and validity tested on bit 15 or on bit 16 alone.
 
+The sign-off run of the change (run r25) catches 26 of 30 mutants (86.7%)
+and 19 of 20 in control, with the fifth stepping's survivors (7, 8, 19 and
+29, and 93 in control), and coverage is 100% of lines and branches. Its draw
+holds no mutant of the change's own logic, so the faults above stand in for
+one. The bench's runs took 48 s in that run, over the 40 s note, and only
+the backpressure run sets bit 22. The bench is two-state, so an unknown
+value of the unreset bit 22 registers is left to the four-state check, whose
+bench drives the bit low.
+
 Bench time
 ~~~~~~~~~~
 

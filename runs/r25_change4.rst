@@ -163,8 +163,11 @@ From ``r25_signoff.txt``:
    SIGNOFF PASS mdu_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The mutants check caught 26 of 30 (86.7%) and 19 of 20 in control. The
-survivors are the fifth stepping's 7, 8 and 19, whose reasons stand in the
-verification plan. Coverage is 100% of lines and branches. The bench runs
+survivors are the fifth stepping's 7, 8, 19 and 29, and 93 in control,
+whose reasons stand in the verification plan. No mutant of the draw lies in
+the change's own logic, so the five faults of that logic that the new case
+catches in throwaway copies of the RTL (verification plan, Change 4) stand
+in for them. Coverage is 100% of lines and branches. The bench runs
 took 48 s in all, over the 40 s above which the tool notes slow gate
 simulation and mutants.
 
@@ -184,6 +187,7 @@ What is open or weak
 * The bench took 48 s, over the tool's 40 s note.
 * Only the backpressure run (seed 1) sets bit 22; the four-state check's
   bench drives it low.
+* The sign-off command's mutant draw has no mutant in the change's logic.
 
 r26: change 4 with the release bars
 -----------------------------------
