@@ -365,6 +365,17 @@ are ideal.
      - 0
      - 0
      - 928,695
+   * - r27 make signoff, clean checkout
+     - 90f2db5
+     - all nine layouts to GDS and whole sign-off, side by side in 175 minutes (SIGNOFF PASS for eight,
+       SIGNOFF OPEN for the fourth stepping on its mutants tool row): release 1.5
+     - 0.757, 0.277, 0.268, 0.267, 0.267, 0.350, 0.182, 0.127, 0.127
+     - 0
+     - 0.066, 0.066, 0.066, 0.066, 0.066, 0.001, 0.067, 0.074, 0.074
+     - 0.050, 0.222, 0.273, 0.273, 0.273, 0.054, 0.096, 0.070, 0.071
+     - 0
+     - 0
+     - 892,705, 935,151, 935,900, 946,035, 946,035, 950,796, 975,171, 928,695, 928,695
 
 Records
 -------
@@ -430,6 +441,9 @@ Records
   layers, and r26 the same with the release bars (r25_change4.rst, excerpts
   r25_signoff.txt and r26_release_eco4.txt, generated table
   r25_change4_measure.rst, picture images/r25_change4_fix.png)
+* r27 make signoff from a clean checkout of commit 90f2db5 with nine
+  layouts side by side: release 1.5 (r27_release_1_5.rst, excerpts
+  r27a_signoff.txt to r27i_signoff.txt)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,
