@@ -250,6 +250,12 @@ pels outside the picture with any value (edge repetition is usual). The unit
 never chooses a vector that reads them. Dual-prime is only useful with small
 hints, since its opposite-parity vectors scale the whole vector.
 
+Fills wait while the search reads their field and during dual-prime, so the
+window source must catch up after a wait. One that keeps its next words
+ready while ``win_ready`` is low keeps the rate with one window in each
+3,457 cycles. One that offers each word a fixed k cycles after the last was
+taken needs k of at most 8 with four lanes (12 with six).
+
 Port timing
 -----------
 

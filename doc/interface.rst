@@ -108,8 +108,9 @@ of cycles. The unit holds ``dec_valid`` and ``dec_data`` stable until
 
 The n-th window, the n-th current macroblock and the n-th hint since the
 core reset belong to the n-th macroblock, and its record is the n-th record.
-The three input streams are independent of each other. The unit buffers up
-to two windows, two current macroblocks and two hints ahead of the search.
+The three input streams are independent of each other. The unit takes two
+windows and two current macroblocks, each with up to two words more, and two
+hints ahead of the search, whatever the other streams do.
 
 Formats
 -------
@@ -305,8 +306,8 @@ Motion-code bits
 ~~~~~~~~~~~~~~~~
 
 For a vector difference ``d`` in half-pels and an ``f_code`` ``fc``, let
-``s = fc - 1`` and ``f = 2^s``. ``d`` is first wrapped into ``-16f`` to
-``16f - 1`` by adding or subtracting ``32f``. Then ``bits(d) = 1`` for
+``s = fc - 1`` and ``f = 2^s``. ``d`` is first wrapped modulo ``32f`` into
+``-16f`` to ``16f - 1``. Then ``bits(d) = 1`` for
 ``d = 0``, and otherwise ``m = ((|d| - 1) >> s) + 1`` and
 ``bits(d) = L(m) + s`` with the motion_code lengths of ISO/IEC 13818-2
 table B.10:
@@ -729,10 +730,12 @@ Reports run back to back, and one takes about 12 ``pclk`` cycles from load
 to commit at the stated clock rates. A STATUS read whose access phase starts
 128 ``clk`` cycles or more after a boundary record was taken returns bit 19
 set, unless a reset or a clear came in between (see Resets and Shared
-resources). Software reads STATUS and, only if bit 19 is set, writes it back
-with bit 19 high. An event that commits between that read and the write is
-merged into the one that was read. A routine clear after a read of 0 writes
-bit 19 low and so cannot lose an event.
+resources). A STATUS read whose access phase starts 128 ``clk`` cycles or
+more after a record was taken counts it in bits 15 to 0. Software reads
+STATUS and, only if bit 19 is set, writes it back with bit 19 high. An event
+that commits between that read and the write is merged into the one that was
+read. A routine clear after a read of 0 writes bit 19 low and so cannot lose
+an event.
 
 Configuration
 -------------
@@ -753,6 +756,10 @@ high for four further ``clk`` cycles, and the APB side commits a status
 report only after four further ``pclk`` cycles. A reset of the sending side
 during a transfer then drops the transfer instead of committing partly
 cleared data.
+
+While neither reset is asserted, a transfer completes within 1 us of the
+last write to SEARCH, PICTURE or MBIST, and STATUS bit 18 and MBIST bit 0
+clear by then.
 
 Memory test
 -----------
@@ -926,7 +933,8 @@ bypassed.
      - ``apb_pready`` low
    * - what the other domain sees
      - STATUS bit 16 falls; the other STATUS fields keep their last values
-       until the core reports again; the APB side sends the configuration
+       until the core reports again, within 128 ``clk`` cycles of the
+       release; the APB side sends the configuration
        again when the core is out of reset, and the core applies it at once
      - the core runs on; after the reset it receives the reset-value
        configuration, which it applies at the next picture start
@@ -934,7 +942,10 @@ bypassed.
      - ready outputs rise within 4 ``clk`` cycles; streams start again with
        macroblock 0
      - the first APB access is served; one that starts within two ``pclk``
-       cycles of the release gets up to two wait states
+       cycles of the release gets up to two wait states; STATUS bits 15 to 0
+       and 17 read 0 until the core's next report, within 128 ``clk`` cycles
+       of the release, and bit 16 can read 0 in an access that starts within
+       two ``pclk`` cycles of the release
    * - boundary events (ECO revision)
      - the pending flag is cleared; a boundary record taken less than 128
        ``clk`` cycles before ``rst_n`` falls may set bit 19 or be lost (either
@@ -983,7 +994,8 @@ Shared resources
        bit that the write cleared (either outcome is allowed); a record taken
        after the write's access phase sets bit 19 within 128 ``clk`` cycles
    * - timing of records, readies and transfers
-     - free; only order and content are specified
+     - free, except the bounds given for STATUS and for configuration
+       transfers; otherwise only order and content are specified
 
 Throughput
 ----------
