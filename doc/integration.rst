@@ -91,6 +91,16 @@ MBIST register at 0x010 (see Memory test).
      - as the ECO revision
      - as the ECO revision
      - as the ECO revision
+   * - motion-code length L(m) for m of 11 to 13 (interface specification,
+       Motion-code bits)
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+     - 11, as ISO/IEC 13818-2 table B.10
    * - STATUS bit 19
      - reads 0, writes to STATUS are ignored
      - boundary bit, write one to clear (interface specification, Window
@@ -159,9 +169,12 @@ MBIST register at 0x010 (see Memory test).
      - ``build/eco4/flow/views``
      - ``build/step6/flow/views``
 
-Records, ports, timing budgets and every other register are the same. A
-program whose trackers never see equal costs, and whose hints keep bit 22
-clear, gets the same records from all eight.
+Ports, timing budgets and every other register are the same. A program
+whose trackers never see equal costs, whose hints keep bit 22 clear and
+whose vector differences never have a motion code of 11 to 13 gets the same
+records from all eight. The first seven give such a difference one bit too
+few, so their costs are lambda lower for each such component, and their
+choice can differ.
 
 Later metal-only fixes of the second and fifth steppings rewire spare cells
 and leave every other wire in place. A fix that joins a spare flop to a clock leaf and

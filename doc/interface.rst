@@ -314,7 +314,7 @@ table B.10:
 
 =====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 m      1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  16
-L(m)   3   4   5   7   8   8   8   10  10  10  10  10  10  11  11  11
+L(m)   3   4   5   7   8   8   8   10  10  10  11  11  11  11  11  11
 =====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
 Predictors

@@ -1,6 +1,5 @@
-diff -ruN a/model/README.rst b/model/README.rst
---- a/model/README.rst	2026-12-25 23:41:35.764425145 +0000
-+++ b/model/README.rst	2026-12-26 00:03:55.770309404 +0000
+--- a/model/README.rst
++++ b/model/README.rst
 @@ -101,6 +101,22 @@
  bit, and each record after a forced decision shows the predictors that decision
  left.
@@ -24,9 +23,8 @@ diff -ruN a/model/README.rst b/model/README.rst
  Every case starts from a core reset. Its first macroblock has ``picture_start``
  and ``slice_start``, and every macroblock at the start of a row has
  ``slice_start``, as MPEG-2 slices never span rows.
-diff -ruN a/model/mdu_mbist.py b/model/mdu_mbist.py
---- a/model/mdu_mbist.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/model/mdu_mbist.py	2026-12-25 23:48:12.534754360 +0000
+--- a/model/mdu_mbist.py
++++ b/model/mdu_mbist.py
 @@ -0,0 +1,167 @@
 +import functools
 +import random
@@ -195,9 +193,17 @@ diff -ruN a/model/mdu_mbist.py b/model/mdu_mbist.py
 +        if macro_fails(macro, faults.get(macro[0], ()), seed + number):
 +            flags |= 1 << flag_bit(macro[0])
 +    return flags
-diff -ruN a/model/mdu_model.py b/model/mdu_model.py
---- a/model/mdu_model.py	2026-12-25 23:41:35.764500406 +0000
-+++ b/model/mdu_model.py	2026-12-25 23:47:19.205141220 +0000
+--- a/model/mdu_model.py
++++ b/model/mdu_model.py
+@@ -10,7 +10,7 @@
+ MODE_NAMES = ("frame", "field", "dual-prime", "none")
+ 
+ # ISO/IEC 13818-2 table B.10, indexed by m (entry 0 unused)
+-MOTION_CODE_LENGTH = np.array([0, 3, 4, 5, 7, 8, 8, 8, 10, 10, 10, 10, 10, 10, 11, 11, 11])
++MOTION_CODE_LENGTH = np.array([0, 3, 4, 5, 7, 8, 8, 8, 10, 10, 10, 11, 11, 11, 11, 11, 11])
+ 
+ OFFSETS_X = np.arange(-16, 17)
+ OFFSETS_Y = np.arange(-4, 5)
 @@ -407,6 +407,11 @@
          self.column = 0
          self.row = 0
@@ -210,9 +216,8 @@ diff -ruN a/model/mdu_model.py b/model/mdu_model.py
      def position_for(self, hint):
          return (0, 0) if hint.picture_start else (self.column, self.row)
  
-diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 23:41:35.764675173 +0000
-+++ b/model/test_model.py	2026-12-26 01:51:16.811658726 +0000
+--- a/model/test_model.py
++++ b/model/test_model.py
 @@ -4,7 +4,9 @@
  import numpy as np
  
@@ -224,6 +229,19 @@ diff -ruN a/model/test_model.py b/model/test_model.py
                         differential_valid, dual_prime_prediction, half_pel_block, search, wrap,
                         DIFFERENTIALS)
  
+@@ -45,10 +47,10 @@
+ def test_bits_table():
+     for f_code in range(1, 9):
+         check(f"bits(0, {f_code})", bits(0, f_code), 1)
+-    expected_f1 = {1: 3, -1: 3, 2: 4, 3: 5, 4: 7, 5: 8, 7: 8, 8: 10, 13: 10, 14: 11, 15: 11, -16: 11}
++    expected_f1 = {1: 3, -1: 3, 2: 4, 3: 5, 4: 7, 5: 8, 7: 8, 8: 10, 10: 10, 11: 11, 12: 11, 13: 11, -13: 11, 14: 11, 15: 11, -16: 11}
+     for difference, length in expected_f1.items():
+         check(f"bits({difference}, 1)", bits(difference, 1), length)
+-    expected_f2 = {1: 4, 2: 4, 3: 5, 4: 5, 5: 6, 16: 11, -32: 12}
++    expected_f2 = {1: 4, 2: 4, 3: 5, 4: 5, 5: 6, 16: 11, 20: 11, 22: 12, 24: 12, 26: 12, -32: 12}
+     for difference, length in expected_f2.items():
+         check(f"bits({difference}, 2)", bits(difference, 2), length)
+     check("bits(8, 4)", bits(8, 4), 6)
 @@ -240,6 +242,119 @@
      check("frame_only without a frame candidate: predictors cleared", only.predictors_after(), [(0, 0), (0, 0)])
  
