@@ -1,9 +1,14 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -101,6 +101,22 @@
+@@ -99,7 +99,25 @@
+ valid, and valid frame costs with bit 15 alone and bit 16 alone set. Each
+ record but four that are frame or mode 3 either way shows its macroblock's own
  bit, and each record after a forced decision shows the predictors that decision
- left.
- 
+-left.
++left. The sixth stepping's bench patch adds ``code_lengths``: three frame-mode
++macroblocks whose horizontal vector differences have motion codes 11, 12 and
++13, which cost 12 bits each at ``f_code`` 2.
++
 +The sixth stepping's model patch adds ``mdu_mbist.py``, the memory test as
 +the interface specification defines it: the MBIST register's fields and the
 +fail flag of each macro instance, the March C- elements with the solid and
@@ -19,10 +24,9 @@
 +every macroblock. The bench takes its expectations of the test (flag bits,
 +cycle count, access counts) from the specification, and the model holds the
 +same figures.
-+
+ 
  Every case starts from a core reset. Its first macroblock has ``picture_start``
  and ``slice_start``, and every macroblock at the start of a row has
- ``slice_start``, as MPEG-2 slices never span rows.
 --- a/model/mdu_mbist.py
 +++ b/model/mdu_mbist.py
 @@ -0,0 +1,167 @@
