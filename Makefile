@@ -50,6 +50,7 @@ help:
 	@echo "make step6         the sixth stepping (release 1.6, memory test) from its patched RTL to GDS in build/step6/flow"
 	@echo "make grade-step5, grade-step6   stuck-at grade of a stepping's final netlist with its chain simulation; grade-bad its bad inputs"
 	@echo "make test-power LAYOUT=build/step6/flow OUT=...   the memory test's power and static drop"
+	@echo "make step6-crossing-hold   hold between clk and pclk in the test modes on the sixth stepping's sign-off run"
 	@echo "make eco4-measure  the measure-first table of change 4: spare groups, free sinks, new nets and the demand above the column"
 	@echo "make step3-trial, step5-trial, step6-trial SEED=N   a stepping at placer seed N up to the route stage's global route"
 	@echo "make step3-measure, step5-measure   routing demand, congestion map, wire length by class and cell area by kind"
@@ -164,6 +165,7 @@ SIGNOFF_PARTS = \
 	'grade-step6 8 layout-step6,grade-step5 $(PART_MAKE) grade-step6' \
 	'grade-bad 8 grade-step6 $(PART_MAKE) grade-bad' \
 	'test-power-step6 4 signoff-step6 $(PART_MAKE) test-power LAYOUT=build/step6/flow OUT=build/test_power/step6' \
+	'step6-crossing-hold 2 signoff-step6 $(PART_MAKE) step6-crossing-hold step6-crossing-hold-bad' \
 	'test-power-bad 4 signoff-step5 $(PART_MAKE) test-power-bad'
 
 signoff:

@@ -196,7 +196,9 @@ Clocks and resets
 -----------------
 
 * ``clk`` at 140 MHz (160 MHz in the fourth stepping) and ``pclk`` at 50 MHz, asynchronous to each other. In
-  the shift and capture modes both run at 25 MHz.
+  the shift and capture modes both run at 25 MHz. The sixth stepping's test
+  constraints time the paths between them as paths within one clock, so the
+  tester must pulse both clock pins on the same edge.
 * ``rst_n`` and ``presetn`` are asynchronous, active low, and each is released
   inside the block through its own synchronizer. Hold ``rst_n`` low for at
   least 60 ns and ``presetn`` for at least 40 ns. With ``test_mode`` high the

@@ -348,6 +348,13 @@ only after the request has stayed high for four further cycles, so a reset
 of the sender during a transfer drops the transfer. The resets and their
 minimum lengths are in the interface specification.
 
+In func mode the crossing paths are bounded to one ``clk`` period and have
+no hold check, since the clocks have no phase relation. In the sixth
+stepping's shift and capture modes the tester drives both clocks with one
+waveform and a capture can pulse both, so these paths are timed as paths
+within one clock, for setup and hold, and the layout repairs their hold in
+both modes.
+
 Port budgets
 ------------
 

@@ -9,8 +9,9 @@ BACKEND_ENV = $(PNR_ENV) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" ROUTE_REPAIR_ARGS="$(R
 MODES = func shift capture
 
 # In a loop over the modes, $(call mode_sdc,FILE) gives SDC=FILE in mode func and the mode's own file in the
-# others. Without FILE it expands to nothing, so the command stays as it was.
-mode_sdc = $(if $(1), SDC=$$(if [ $$mode = func ]; then echo $(1); else echo constraints/mdu_$$mode.sdc; fi))
+# others, TEST_SDC_PREFIX then the mode's name. Without FILE it expands to nothing, so the command stays as it was.
+TEST_SDC_PREFIX ?= constraints/mdu_
+mode_sdc = $(if $(1), SDC=$$(if [ $$mode = func ]; then echo $(1); else echo $(TEST_SDC_PREFIX)$$mode.sdc; fi))
 
 # A stage that fails still writes its database for debugging; the target goes, so that make runs it again.
 define run_stage

@@ -386,13 +386,16 @@ if {[missed min]} {
     incr edits
 }
 
-# SHIFT MODE
-# The scan paths are timed with scan_en high only; their constraints replace those of func here.
-read_sdc -mode shift constraints/mdu_shift.sdc
-slack_summary "ECO before, shift"
-if {[missed min]} {
-    repair_timing -hold -hold_margin 0.0 {*}$hold_args
-    incr edits
+# TEST MODES
+# The scan paths are timed with scan_en high only, and paths between the clocks where the tester pulses both; each
+# mode's constraints replace the last ones here.
+foreach mode $hold_test_modes {
+    read_sdc -mode $mode $test_sdc_prefix$mode.sdc
+    slack_summary "ECO before, $mode"
+    if {[missed min]} {
+        repair_timing -hold -hold_margin 0.0 {*}$hold_args
+        incr edits
+    }
 }
 if {$edits} {
     end_edits "ECO, timing"

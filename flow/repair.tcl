@@ -57,17 +57,20 @@ detailed_placement
 estimate_parasitics -placement
 slack_summary "Repair after, func"
 
-# SHIFT MODE
-# The scan paths are only timed with scan_en high. The constraints of shift replace those of func in this
-# session, and the SRAM uncertainty goes with them, so it is set again.
-read_sdc -mode shift constraints/mdu_shift.sdc
-set_clock_uncertainty -hold 0.1 [sram_clock_pins]
-estimate_parasitics -placement
-slack_summary "Repair before, shift"
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-estimate_parasitics -placement
-slack_summary "Repair after, shift"
+# TEST MODES
+# The scan paths are only timed with scan_en high, and paths between the clocks only where the tester pulses both
+# together. A mode's constraints replace the last ones in this session, and the SRAM uncertainty goes with them,
+# so it is set again.
+foreach mode $hold_test_modes {
+    read_sdc -mode $mode $test_sdc_prefix$mode.sdc
+    set_clock_uncertainty -hold 0.1 [sram_clock_pins]
+    estimate_parasitics -placement
+    slack_summary "Repair before, $mode"
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    estimate_parasitics -placement
+    slack_summary "Repair after, $mode"
+}
 
 if {[catch {check_placement -verbose -report_file_name $build/6_repair_placement.rpt} message]} {
     fault "check_placement: $message"

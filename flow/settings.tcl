@@ -42,6 +42,10 @@ set pclk_chains 1
 # names its own.
 set func_sdc constraints/mdu_func.sdc
 
+# The test modes' constraints are PREFIX then the mode's name, and hold is repaired in the modes listed.
+set test_sdc_prefix constraints/mdu_
+set hold_test_modes shift
+
 # REVISION
 # A revision's own values follow the base's, from flow/settings_REVISION.tcl (REVISION=step3).
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {

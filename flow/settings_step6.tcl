@@ -24,6 +24,12 @@ set column_north_room 115.0
 # scripts/pin_order.py with --move and --before.
 set pin_order flow/pins_step6.txt
 
+# TEST MODES
+# The tester pulses clk and pclk together in a capture, so the stepping's test constraints time hold between them,
+# and hold is repaired in capture as well as shift.
+set test_sdc_prefix constraints/mdu_step6_
+set hold_test_modes {shift capture}
+
 # POWER GRID
 set core_strap_pitch 0
 set top_pitch 201.6

@@ -1,5 +1,5 @@
 .PHONY: step6 step6-trial step6-measure step6-check-bad step6-clock step6-scan step6-check step6-xcheck step6-equiv \
-	step6-image step6-test-image step6-own
+	step6-image step6-test-image step6-own step6-crossing-hold step6-crossing-hold-bad
 
 # SIXTH STEPPING
 # The stepping is built from its patched RTL in build/step6/src/rtl by the base's stages in a folder of its own.
@@ -13,10 +13,10 @@ STEP6_RTL = $(sort $(wildcard $(STEP6)/src/rtl/*.v))
 STEP6_MAKE = REVISION=step6 $(MAKE) --no-print-directory FLOW_BUILD=$(STEP6_FLOW) \
 	RTL_FILES='$$(sort $$(wildcard $(STEP6)/src/rtl/*.v))'
 
-# The route stage's global route leaves 75 tracks of overflow at the pinned seed, beside the grid's via columns in
-# the channels, after three placement attempts and with the SRAM test clocks on the branch (run r32). The layout
-# goes on to detailed routing with that much, and the router's violation count judges it.
-STEP6_OVERFLOW_LIMIT = 75
+# The route stage's global route leaves 27 tracks of overflow at the pinned seed, beside the grid's via columns in
+# the channels (run r35). The layout goes on to detailed routing with that much, and the router's violation count
+# judges it.
+STEP6_OVERFLOW_LIMIT = 27
 
 step6: step6-src
 	ROUTE_OVERFLOW_LIMIT=$(STEP6_OVERFLOW_LIMIT) $(STEP6_MAKE) $(STEP6_FLOW)/final/mdu.gds
@@ -44,6 +44,14 @@ ifneq ($(FLOW_BUILD),$(STEP6_FLOW))
 $(STEP6_FLOW)/final/mdu.gds: step6 ;
 endif
 
+# The stepping's test modes time the paths between clk and pclk, which the tester pulses together, for hold too.
+# Its views and clock report resolve those constraints (make layout-views VIEWS_FROM=build/step6/flow).
+STEP6_TEST_SDC_PREFIX = constraints/mdu_step6_
+ifeq ($(VIEWS_FROM),$(STEP6_FLOW))
+VIEWS_FUNC_SDC = $(FUNC_SDC)
+TEST_SDC_PREFIX = $(STEP6_TEST_SDC_PREFIX)
+endif
+
 # STAGES OF ITS OWN
 $(STEP6_FLOW)/1_floorplan.odb: $(call content,flow/settings_step6.tcl flow/pins_step6.txt)
 
@@ -59,8 +67,9 @@ $(STEP6_FLOW)/8_eco.odb: $(call content,flow/eco_power.tcl flow/extract_fresh.tc
 
 # OWN CHECKS
 step6-clock: export SPARE_PREFIX = spare_
+step6-clock: TEST_SDC_PREFIX = $(STEP6_TEST_SDC_PREFIX)
 step6-clock: step6
-	$(call clock_report,$(STEP6_FLOW))
+	$(call clock_report,$(STEP6_FLOW),$(FUNC_SDC))
 
 step6-scan: step6
 	scripts/scan_shift.sh $(STEP6_FLOW)/9_final.v $(STEP6_FLOW)/scan_shift spare_
@@ -124,6 +133,27 @@ step6-own: step6
 	$(MAKE) --no-print-directory step6-image || status=1; \
 	$(MAKE) --no-print-directory gate-enables CHECKS_RTL=$(STEP6)/src/rtl CHECKS_OUT=build/checks/step6 || status=1; \
 	exit $$status
+
+# PATHS BETWEEN THE CLOCKS IN THE TEST MODES
+# Hold between clk and pclk in shift and capture on the sign-off run's layout and parasitics, a report beside the
+# run's slack check. With the released test constraints these paths are not timed, and the report fails.
+STEP6_SIGNOFF = build/signoff/mdu_step6
+crossing_hold = mkdir -p $(STEP6)/crossing_hold; \
+	for mode in shift capture; do for corner in slow fast; do \
+		RUN=$(STEP6_SIGNOFF) MODE=$$mode CORNER=$$corner SDC=$(1)$$mode.sdc openroad -no_init -exit \
+			scripts/crossing_hold.tcl > $(STEP6)/crossing_hold/$(2)_$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep -h "^Crossing hold" $(STEP6)/crossing_hold/$(2)_$${mode}_$$corner.log \
+			|| echo "Crossing hold $$mode $$corner: no report"; \
+	done; done; [ -z "$$failed" ]
+
+step6-crossing-hold:
+	$(call crossing_hold,$(STEP6_TEST_SDC_PREFIX),step6)
+
+step6-crossing-hold-bad:
+	if $(call crossing_hold,constraints/mdu_,released); then \
+		echo "FAIL the report passed constraints that leave the crossings out"; exit 1; \
+	fi
+	echo "the report fails on constraints that leave the crossings out, as it should"
 
 # The memory test's cells over the die: the controller, each macro's stage with its compare, and the MBIST
 # register with the APB side's request flag.

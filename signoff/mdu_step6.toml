@@ -16,11 +16,11 @@ sdc = ["constraints/mdu_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mdu_shift.sdc"]
+sdc = ["constraints/mdu_step6_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/mdu_capture.sdc"]
+sdc = ["constraints/mdu_step6_capture.sdc"]
 
 # MACROS
 [[macro]]
