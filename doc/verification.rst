@@ -1148,6 +1148,21 @@ The sixth stepping carries change 4's function and adds the memory test
 workload run and its cases are unchanged, and no check is removed or
 weakened.
 
+The stepping counts the motion-code lengths of ISO/IEC 13818-2 table B.10,
+11 bits for ``|motion_code|`` of 11 to 13. Its bench patch carries the
+cases that these lengths change (the records of edges, extremes, reset_b,
+slices and frame_only, and case tie_bits), and the edges run starts with
+case code_lengths: right after the power-on resets, three macroblocks with
+lambda 1, horizontal ``f_code`` 2 and vertical ``f_code`` 4 whose current
+block copies the window at frame offset 3, 4 and 5 across, so that the
+frame candidate there has SAD 0 and horizontal differences of 22, 24 and 26
+(``m`` of 11, 12 and 13). Each record must be frame with a frame cost of 19.
+The case fails on the bit-count unit with 10 bits for those codes (frame
+cost 18). The field ties of tie_bits were chosen again under these lengths,
+with a model of the tracker compares in Python, so that
+each stuck equal-cost and fewer-bits compare of every tracker but
+dual-prime changes a record.
+
 Memory test plan
 ^^^^^^^^^^^^^^^^
 
@@ -1324,6 +1339,16 @@ Weaknesses
   its checks still pass while the tests miss lanes, and the sets must be
   chosen again. Sixteen of the compare mutants were run in the simulator, the
   others only in the model.
+* Case code_lengths reaches codes 11 to 13 with positive horizontal
+  differences in frame mode only. Negative differences, the vertical
+  component and field candidates with those codes are reached only through
+  the regenerated records of the other cases.
+* The sixth stepping's tie_bits coverage rests on the model of the tracker
+  compares, and of its compare faults only the one that the new lengths had
+  let through (lanes 0 and 2, fewer bits, stuck at 1, in both field
+  trackers) was built into the RTL, where the ties run fails on it. The
+  generator checks the ties, not the compares that they reach, so a later
+  change of lengths can lose a compare again without a failing check.
 * With change 2 the runs take 32.2 s of the 40 s that the sign-off tool allows
   (run with other jobs on the machine), and the ties run 2.5 s of that. With
   change 3 three checks of the bench alone took 33.5, 38.1 and 41.4 s with
