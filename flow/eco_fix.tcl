@@ -287,12 +287,16 @@ foreach round $rounds {
 
 # EARLY LEAVES
 # Where the trim leaves leaves of early flops below the window that the latest flops set, each such leaf gets a
-# buffer ahead of it, as long as its latest flop stays inside the window.
+# buffer ahead of it, as long as its latest flop stays inside the window. A revision may set the window from a share
+# of the flops (trim_leaf_share) rather than the latest one, so that a few late flops do not set it for the tree.
 if {[info exists trim_leaf_window]} {
     begin_edits
     set root [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
     set times [lsort -real [clock_subtree $root]]
     set late [lindex $times end]
+    if {[info exists trim_leaf_share]} {
+        set late [lindex $times [expr {int($trim_leaf_share * ([llength $times] - 1))}]]
+    }
     set padded 0
     foreach {inst span} [array get ::clock_span] {
         lassign $span leaf earliest latest

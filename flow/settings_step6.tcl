@@ -114,9 +114,13 @@ set gate_enable_slack 1.0
 set gate_enable_reach 50.0
 
 # CLOCK TRIM
+# No subtree is resized: on this tree each round of the trim widened the spread of the clk flops (2.277 to 2.463 ns
+# before it, 2.276 to 2.692 ns after four rounds at the ECO stage's estimate), and the early-leaf pads, measured from
+# that latest flop, went ahead of 1,377 leaves. The pads' window is measured from the 95th percentile instead.
 set trim_shares {0.05 0.5 0.95}
-set trim_rounds {1 2 3 4}
+set trim_rounds {}
 set trim_leaf_window 0.14
+set trim_leaf_share 0.95
 # No flop gets a pad of its own (the fifth stepping's trim_sink_window). On this tree, at seed 1, the pads went ahead
 # of 2,354 flops, the bank 0 flops among them ended up to 0.04 ns after the latest flop, the skew rose to 0.186 ns,
 # and the pads took 0.96% of the core, over the placed bar.
