@@ -244,17 +244,17 @@ A core reset stops the test and clears its results; an APB reset alone does
 not, and the results reach MBIST again after it. By the kit's SRAM energies
 the test's macros draw about 34.7 mW on average and 52.3 mW in the worst
 cycle, where the workload's draw 6.2 mW, and the static drop stays under the
-3% limit (runs r31 and r32). The chip's supply must carry that for the test's 36.6 us.
+3% limit (1.17% in the worst cycle, run r37). The chip's supply must carry that for the test's 36.6 us.
 
 The scan design's stuck-at grade (``make grade-step6`` on the layout of run
-r32) is 97.63% test coverage and 93.57% fault coverage on the uncollapsed
-list of 405,614 faults (98.11% and 93.13% collapsed), with one capture cycle
-and the SRAMs as black boxes. Not covered by scan: the paths between the
-SRAM outputs and their read registers, the read registers' clock, data and
-scan enable pins and the SRAM clock branch (9,161 faults blocked by the
-memories, which the memory test exercises at speed instead), the SRAM
-inputs' last stages (49), tied and redundant faults (14,126), and the unused
-spares' outputs (2,758).
+r37) is 97.65% test coverage and 93.56% fault coverage on the uncollapsed
+list of 403,988 faults (98.12% and 93.14% collapsed), with one capture cycle
+in which the clocks that pulse do so on the same edge, and the SRAMs as black
+boxes. Not covered by scan: the paths between the SRAM outputs and their
+read registers, the read registers' clock, data and scan enable pins and the
+SRAM clock branch (9,013 faults blocked by the memories, which the memory
+test exercises at speed instead), the SRAM inputs' last stages (101), tied
+and redundant faults (14,045), and the unused spares' outputs (2,858).
 
 Data streams
 ------------

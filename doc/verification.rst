@@ -1230,13 +1230,18 @@ patch also takes 0x010 out of the unmapped-address lists, since it is now
 MBIST, and makes the APB master wait on one shared event, which halves the
 runs' instructions without changing any run's output.
 
-In run r31 every bench run passes on the RTL and the final netlist, with
+In run r37 every bench run passes on the RTL and the final netlist, with
 99.83% of lines and 99.78% of branches. The uncovered line and branch set
 a stage's fail flag on a mismatch, which only a faulty bit cell reaches, so
-only the own bench covers them. The mutants check catches 24 of 30 (survivors in signoff/pending,
-``mdu_step6:mutants:all``) and 17 of 20 in control. Survivor 19 inverts a
-macro's ``A_BIST_WEN``, which write-through reads hide unless a bit cell is
-faulty; the own bench fails on it in all 27 tests.
+only the own bench covers them. The mutants check catches 25 of 30
+(survivors in signoff/pending, ``mdu_step6:mutants:all``) and 18 of 20 in
+control. Survivor 19 inverts a macro's ``A_BIST_WEN``, which write-through
+reads hide unless a bit cell is faulty; the own bench fails on it in all 27
+tests. Survivor 25 sets the hold macro's read enable on writes, which loads
+its read register in write cycles that nothing samples; every output port
+matched the design's in all twelve runs with it built in. The slices run
+takes a second memory test right after the first, with no core reset
+between, which catches a controller that keeps its count through WAIT.
 
 Stuck-at grading method
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1349,6 +1354,11 @@ Weaknesses
   trackers) was built into the RTL, where the ties run fails on it. The
   generator checks the ties, not the compares that they reach, so a later
   change of lengths can lose a compare again without a failing check.
+* The memory-test checks accept a readies-low time of 5,130 to 5,135
+  cycles, so a test one cycle shorter than the design's 5,131 passes, and
+  the kit's Liberty has no timing check on ``A_BIST_EN``, so an access in
+  the cycle after it rises is not caught by timing. The sign-off mutants
+  check does not run the own memory-test bench.
 * With change 2 the runs take 32.2 s of the 40 s that the sign-off tool allows
   (run with other jobs on the machine), and the ties run 2.5 s of that. With
   change 3 three checks of the bench alone took 33.5, 38.1 and 41.4 s with

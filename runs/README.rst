@@ -437,6 +437,46 @@ are ideal.
      - 75 at seed 1 (router clean)
      - 0
      - 988,436
+   * - r34 layout of r32 with the new test constraints
+     - f73b772 (layout of d0ecf40)
+     - slack check alone (FAIL: hold in shift and capture, 31 endpoints)
+     - 0.202
+     - 0
+     - -0.474 (shift and capture, slow)
+     - not in the check
+     - 75 at seed 1
+     - not run
+     - 988,436
+   * - r35 sixth stepping, mended lengths and test constraints
+     - 82aff18
+     - whole sign-off (FAIL: 13 bench runs, power 36.82 mW; mutants open)
+     - 0.309
+     - 0
+     - 0.060
+     - 0.070
+     - 27 at seed 1 (router clean)
+     - 0
+     - 1,002,581
+   * - r36 fourth stepping, mutants check again
+     - 50f69e2
+     - mutants check alone (OPEN on its tool row, 25 of 30)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r37 sixth stepping, clock trim without rounds
+     - 82e3434
+     - whole sign-off (SIGNOFF OPEN, 28 passed, mutants open on the tool row)
+     - 0.270
+     - 0
+     - 0.049
+     - 0.070
+     - 27 at seed 1 (router clean)
+     - 0
+     - 981,494
 
 Records
 -------
@@ -520,6 +560,16 @@ Records
   excerpt r32_signoff.txt)
 * r33 the same layout's whole sign-off run with the pending list of commit
   d0ecf40 (excerpt r33_signoff.txt)
+* r34 the layout of commit d0ecf40 timed with the sixth stepping's new test
+  constraints, hold between the clocks failing (r34_step6_crossing_hold.rst,
+  excerpt r34_signoff.txt)
+* r35 and r37 the sixth stepping laid out with the mended motion-code lengths
+  and test constraints, and again with the clock trim's rounds off: sign-off,
+  power by clock subtree, clock trials, grade, test power and own scripts
+  (r37_step6_signoff.rst, excerpts r35_signoff.txt and r37_signoff.txt,
+  picture images/r37_step6_routed.png)
+* r36 the fourth stepping's mutants check alone, run again on the sources of
+  commit 50f69e2 to try its tool row once more (excerpt r36_mutants.txt)
 
 From r03 on, setup is the sign-off run's worst setup slack over every mode
 and corner, hold its worst hold check and removal its worst removal check,

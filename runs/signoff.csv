@@ -132,17 +132,17 @@ mdu_step5,synth_cells,43793
 mdu_step5,timed_endpoints,52238
 mdu_step5,wire_length_um,4.14512e+06
 mdu_step6,bench_mb_cycles,2728
-mdu_step6,cell_area_um2,988436
+mdu_step6,cell_area_um2,981494
 mdu_step6,core_area_um2,2.63741e+06
 mdu_step6,die_area_um2,2.73841e+06
-mdu_step6,excepted_endpoints,426
+mdu_step6,excepted_endpoints,162
 mdu_step6,exceptions,16
-mdu_step6,hold_slack_ns,0.044309
+mdu_step6,hold_slack_ns,0.049362
 mdu_step6,max_delays_ns,7.1428
-mdu_step6,mb_energy_nj,685.622
+mdu_step6,mb_energy_nj,683.59
 mdu_step6,period_ns,7.1428
-mdu_step6,power_mw,35.1862
-mdu_step6,setup_slack_ns,0.202363
-mdu_step6,synth_cells,46142
+mdu_step6,power_mw,35.0819
+mdu_step6,setup_slack_ns,0.269535
+mdu_step6,synth_cells,46156
 mdu_step6,timed_endpoints,56819
-mdu_step6,wire_length_um,4.48284e+06
+mdu_step6,wire_length_um,4.47635e+06
