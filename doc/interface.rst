@@ -758,8 +758,8 @@ during a transfer then drops the transfer instead of committing partly
 cleared data.
 
 While neither reset is asserted, a transfer completes within 1 us of the
-last write to SEARCH, PICTURE or MBIST, and STATUS bit 18 and MBIST bit 0
-clear by then.
+last write to SEARCH, PICTURE or MBIST or of the release of ``rst_n``, and
+STATUS bit 18 and MBIST bit 0 clear by then.
 
 Memory test
 -----------
