@@ -758,7 +758,7 @@ during a transfer then drops the transfer instead of committing partly
 cleared data.
 
 While neither reset is asserted, a transfer completes within 1 us of the
-last write to SEARCH, PICTURE or MBIST or of the release of ``rst_n``, and
+last write to SEARCH, PICTURE or MBIST or of the release of either reset, and
 STATUS bit 18 and MBIST bit 0 clear by then.
 
 Memory test
@@ -932,7 +932,10 @@ bypassed.
      - ``win_ready``, ``cur_ready``, ``hint_ready`` and ``dec_valid`` low
      - ``apb_pready`` low
    * - what the other domain sees
-     - STATUS bit 16 falls; the other STATUS fields keep their last values
+     - STATUS bit 16 reads 0 in an access that starts three ``pclk``
+       cycles or more after ``rst_n`` falls and ends before it rises, and 1
+       in one that starts three ``pclk`` cycles or more after the release;
+       the other STATUS fields keep their last values
        until the core reports again, within 128 ``clk`` cycles of the
        release; the APB side sends the configuration
        again when the core is out of reset, and the core applies it at once
@@ -945,7 +948,7 @@ bypassed.
        cycles of the release gets up to two wait states; STATUS bits 15 to 0
        and 17 read 0 until the core's next report, within 128 ``clk`` cycles
        of the release, and bit 16 can read 0 in an access that starts within
-       two ``pclk`` cycles of the release
+       three ``pclk`` cycles of the release
    * - boundary events (ECO revision)
      - the pending flag is cleared; a boundary record taken less than 128
        ``clk`` cycles before ``rst_n`` falls may set bit 19 or be lost (either
