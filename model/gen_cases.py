@@ -484,6 +484,42 @@ def check(folder):
     return 1 if problems else 0
 
 
+# DUAL-PRIME AT THE END OF THE VERTICAL RANGE
+# This case joins the builders here, after the tuple that the revisions' patches extend, so that their hunks apply
+# as they stand. The sixth stepping's bench runs it in its dualprime run; the benches of the base and the released
+# revisions name no such case, and checks/bench_faults.sh gives it to their dualprime run in place of one they name.
+
+def dual_prime_range():
+    """Dual-prime at vertical f_code 1, whose base vectors reach -8 field lines (-16 field half-lines): six bases
+    with a vertical vector hy + by of -5 to -8, the lower half of the range down to its end, each winning with its
+    base, in both field orders."""
+    case = Case("dualprime_range", seed=911)
+    case.start_picture(Config(lambda_=4, f_code_h=2, f_code_v=1, width=2, height=4))
+    case.macroblock(frame_motion(3, 2), 0, 0, dual_prime=True)
+    case.macroblock(frame_motion(-2, 1), 0, 0, dual_prime=True)
+
+    # (bx, by), (dmx, dmy), hx, hy, top_field_first; rows 1 to 3, the opposite spans inside the picture
+    plan = (
+        ((0, -1), (0, 1), 2, -4, True),
+        ((0, -1), (-1, 0), -2, -4, False),
+        ((1, 0), (0, 0), 2, -8, True),
+        ((-1, 0), (1, 0), -1, -7, False),
+        ((1, 0), (-1, 1), 1, -6, False),
+        ((0, -1), (0, 1), -2, -7, True),
+    )
+    for base, differential, hx, hy, top_field_first in plan:
+        decision = case.macroblock(dual_prime_motion(base, differential), hx, hy, dual_prime=True,
+                                   top_field_first=top_field_first)
+        case.require((decision.mode, decision.base) == (DUAL_PRIME, base),
+                     f"dual-prime should win with base {base} at hint ({hx}, {hy})")
+    vertical = [hy + base[1] for base, _, _, hy, _ in plan]
+    case.require(max(vertical) == -5 and min(vertical) == -8, "the bases should span -5 to -8 field lines")
+    return case
+
+
+CASE_BUILDERS += (dual_prime_range,)
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Write the test cases into tests/cases.")
     parser.add_argument("--check", action="store_true",
