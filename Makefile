@@ -59,6 +59,7 @@ help:
 	@echo "make power-breakdown  power by group, register bank, clock subtree and SRAM function of one sign-off run"
 	@echo "make step3-timing-160  the third stepping's layout timed at 160 MHz, failing paths by unit and cause"
 	@echo "make gate-enables, lanes-check, checks-bad  own checks of the fourth stepping's RTL and their bad inputs"
+	@echo "make bench-faults  the one-line faults of checks/bench_faults.txt in the base and every revision, each shown by its bench run; bench-faults-bad its bad input"
 
 ci:
 	scripts/ci.sh

@@ -1,4 +1,4 @@
-.PHONY: gate-enables lanes-check span-sign checks-bad
+.PHONY: gate-enables lanes-check span-sign checks-bad bench-faults bench-faults-bad
 
 # OWN CHECKS OF THE FOURTH STEPPING
 # Both checks take the RTL folder from CHECKS_RTL, and the bench, cases and runs from the folder above it, so
@@ -54,3 +54,24 @@ step6-mbist-faults-netlist: step6-src
 # each of which the check must fail.
 step6-mbist-faults-bad: step6-src
 	checks/mbist_faults.sh --bad build/step6/src/rtl $(MBIST_BAD_OUT) $(MBIST_NETLIST)
+
+# ONE-LINE FAULTS AT THE PORTS
+# Each fault of checks/bench_faults.txt is built into a copy of the base RTL and of each revision's patched RTL,
+# and the bench run that it names must pass as it stands and fail with the fault, first on the case that it names.
+BENCH_FAULT_SOURCES = . build/eco1/src build/eco2/src build/eco3/src build/step3/src build/step4/src \
+	build/step5/src build/eco4/src build/step6/src
+
+bench-faults: eco1-src eco2-src eco3-src step3-src step4-src step5-src eco4-src step6-src
+	checks/bench_faults.sh checks/bench_faults.txt $(CHECKS_OUT)/bench_faults $(BENCH_FAULT_SOURCES)
+
+# The check on a fault that no output can show (a comment added to the line), on the base, where it must fail.
+bench-faults-bad:
+	if checks/bench_faults.sh checks/bad/bench_fault_unseen.txt $(CHECKS_OUT)/bench_faults_bad . \
+			> $(CHECKS_OUT)/bench_faults_bad.log 2>&1; then \
+		cat $(CHECKS_OUT)/bench_faults_bad.log; echo "FAIL bench-faults passed on a fault that no output shows"; exit 1; \
+	elif grep -q "^FAIL base comment_only: run dualprime with case dualprime_range in place of dualprime_bff does not show the fault" \
+			$(CHECKS_OUT)/bench_faults_bad.log; then \
+		echo "bench-faults fails on the comment-only fault as it should"; \
+	else \
+		cat $(CHECKS_OUT)/bench_faults_bad.log; echo "FAIL bench-faults failed for another reason"; exit 1; \
+	fi

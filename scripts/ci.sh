@@ -8,6 +8,7 @@ steps=(
   "eco-function:make signoff-function-eco"
   "four-state:make xcheck"
   "own-checks:make checks-bad"
+  "bench-faults:make bench-faults bench-faults-bad"
   "synthesis:make synth"
   "placement:make place"
   "floorplan:make check"
