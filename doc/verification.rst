@@ -150,7 +150,8 @@ Test plan
      - DR5
    * - ``dualprime``
      - Cases dualprime_tff at full rate and dualprime_bff with random
-       stalls.
+       stalls; in the sixth stepping also case dualprime_range at full rate
+       (section One-line faults at the ports).
      - DR8, DR13, DR16
    * - ``ties``
      - Case ties with random reserved hint bits.
@@ -1151,7 +1152,7 @@ weakened.
 The stepping counts the motion-code lengths of ISO/IEC 13818-2 table B.10,
 11 bits for ``|motion_code|`` of 11 to 13. Its bench patch carries the
 cases that these lengths change (the records of edges, extremes, reset_b,
-slices and frame_only, and case tie_bits), and the edges run starts with
+slices, frame_only and dualprime_range, and case tie_bits), and the edges run starts with
 case code_lengths: right after the power-on resets, three macroblocks with
 lambda 1, horizontal ``f_code`` 2 and vertical ``f_code`` 4 whose current
 block copies the window at frame offset 3, 4 and 5 across, so that the
@@ -1318,6 +1319,69 @@ each revision.
      - 39.7 s before its bench patch and 49.8 s with it, with other jobs
        on the machine (the new case adds about 0.2 s)
 
+One-line faults at the ports
+----------------------------
+
+Case dualprime_range holds the same-parity tracker to the lower end of the
+vertical range of a dual-prime base. At a vertical ``f_code`` of 1 the
+base's field-unit vector ``2(hy + k)`` may reach -16 field half-lines
+(Interface specification, Trackers), so a base whose vertical vector
+``hy + by`` lies down to -8 field lines is valid. The case is one picture
+of 2 x 4 macroblocks with ``f_code`` 2 across and 1 down and lambda 4. Two
+frame macroblocks fill row 0. Rows 1 to 3 hold six dual-prime macroblocks,
+three in each field order, whose bases lie at -5, -5, -8, -7, -6 and -8
+field lines, with hints of -4 to -8 lines and horizontal offsets that keep
+the opposite spans inside the picture. The generator checks that each of
+the six wins with the base it was built from and that the bases reach -8.
+The case is written with the others by ``model/gen_cases.py``. Its records
+are the base model's in every revision but the sixth stepping, whose
+lengths of table B.10 add one bit at lambda 4 to three of its costs; the
+stepping's bench patch carries those records, and its dualprime run takes
+the case after dualprime_bff at full rate. The benches of the base and the
+released revisions are locked and name no such case.
+
+``make bench-faults`` (``checks/bench_faults.sh``) builds each fault of
+``checks/bench_faults.txt`` into a copy of the base RTL and of the patched
+RTL of each revision (changes 1 and 2, the metal fix, the third to sixth
+steppings and change 4), and runs the bench run that the fault names in the
+simulator, on the RTL as it stands and with the fault. A bench that names
+the fault's case runs it from its own cases. A locked bench gets a copy of
+its cases in which the case's files stand under the name of one that the
+run loads (dualprime_bff, with random stalls). A source passes when the run
+passes as it stands and fails with the fault, first on a record of that
+case. The list holds one fault, the lower bound at half the range:
+``-(range_v <<< 0) - (prep_hint_y <<< 1)`` for ``-(range_v <<< 1) -
+(prep_hint_y <<< 1)`` in ``ky_low_range`` (line 171 of the base's
+``mdu_cost.v``). ``make bench-faults-bad`` runs the check on the same line
+with only a comment added, where it must fail. CI runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - dualprime run as it stands
+     - with the fault
+   * - base, changes 1 and 2, the metal fix, the third, fourth and fifth
+       steppings, change 4
+     - passes, with case dualprime_range in place of dualprime_bff
+     - fails, first on record 2 of the case (the first dual-prime
+       macroblock, base at -5 lines), four mismatches before the bench stops
+   * - sixth stepping
+     - passes, with the case after dualprime_bff
+     - fails, first on record 2 of the case, four mismatches before the
+       bench stops
+
+These are the results of ``make bench-faults`` at commit 6823b61. The
+check failed, as it should, on the comment-only fault
+(``bench-faults-bad``, the same run), and when tried on a fault list that
+does not parse, a fault whose new line is its old, an old line that the RTL
+does not hold, a stand-in that the run does not load and a missing
+``PDK_ROOT``. Two probes were run and not added to the list. The same fault
+in a copy of the model changes all six dual-prime records of the case. The
+lower bound two field half-lines higher (``+ 14'sd2``) fails the run first
+on record 4, the base at -8 lines, in the base and in the sixth stepping,
+so the case reaches the end of the range.
+
 Weaknesses
 ----------
 
@@ -1375,6 +1439,15 @@ Weaknesses
   two forms (a write between the request and the receiver's staging).
 * The third stepping's window reads skip the fourth word of a span by a rule
   written for ``LANES`` of 4 to 6, and only 4 was simulated.
+* The upper bound of the same range has the mirror fault:
+  ``(range_v <<< 0)`` for ``(range_v <<< 1)`` in ``ky_high_range``
+  (line 172 of the base's ``mdu_cost.v``). In a probe in the simulator it
+  passed all ten runs of the base bench and the base's dualprime run with
+  case dualprime_range, and change 4's and the sixth stepping's
+  backpressure run failed on it (case frame_only, record 10). The benches
+  of changes 1 and 2, the metal fix and the third to fifth steppings were
+  not run with it. It is not in the fault list. Case dualprime_range
+  reaches the lower bound at a vertical ``f_code`` of 1 only.
 * The four-state check cannot see an unknown gate enable: the clock gate's
   cell model turns an X on the enable into a clock edge, and the outputs
   stayed known with an X forced onto the new enables.
